@@ -1,0 +1,531 @@
+..
+   ===========================================================================
+   specification.rst : Bremen-NHR block specification and floorplan
+   ===========================================================================
+
+=================================
+Bremen-NHR block specification
+=================================
+
+1 Design
+========
+
+Bremen-NHR is the overlay next-hop resolver of the leaf switch. For each of
+the switch's eight packet pipelines it takes one 336-bit descriptor per cycle,
+walks seven tables and returns a 544-bit header word 14 cycles later. The
+header word holds the outer headers that the packet editor puts in front of
+the inner frame, with the outer frame length, the egress port and a status.
+The block is built in ASAP7 for a 943 ps core clock (1.06 GHz) at the SS
+corner, 0.63 V and 100 C, which gives 1.06 G lookups/s per pipe and 8.48 G
+lookups/s for the block. Configuration packets travel in pipe 0's streams, and
+each one costs every pipe one slot. The ports, formats and registers are given
+in the Bremen-NHR interface specification, which applies wherever the two
+documents differ.
+
+The resolver RTL is one module, ``nhr_pipe``, wrapped twice so that each arm
+of the L-shaped outline gets its own hardened layout with pins on the sides
+that face the route lookup and the packet editor. The three levels are listed
+in the following table.
+
+===============  ==================  ============  ===============  ============
+Level            Module              Instances     Estimated cells  Macros
+===============  ==================  ============  ===============  ============
+Top              ``nhr_top``         1             14,000 own       8 partitions
+South partition  ``nhr_part_south``  pipes 0 to 4  24,000 each      7 SRAMs each
+West partition   ``nhr_part_west``   pipes 5 to 7  24,000 each      7 SRAMs each
+===============  ==================  ============  ===============  ============
+
+The block holds about 206,000 cells and 56 SRAMs. The top sits at the elbow of
+the L and holds the configuration decoder, the master copy of the tunnel
+templates, the test access port and the reset and test control.
+
+2 Function and pipeline
+=======================
+
+2.1 Function
+------------
+
+A descriptor carries the inner five-tuple, the bridge domain, the overlay
+next-hop index and the inner frame length. A CRC-32 of the inner flow selects
+the ECMP member and gives the outer UDP source port. The walk reads the VNI
+map and the next-hop table in parallel, then the remote endpoint, the ECMP
+group, the ECMP member and the MAC rewrite table in series, each address taken
+from the previous read's data. The endpoint also selects one of eight tunnel
+templates. The header builder composes the outer Ethernet header with an
+optional 802.1Q tag, IPv4 with its checksum, UDP and VXLAN or Geneve with one
+8-byte option, and appends the inner destination MAC when the next-hop entry
+asks for it. The formats are in the Bremen-NHR interface specification,
+sections 4, 6 and 7.
+
+2.2 Pipeline
+------------
+
+Every stage runs in every cycle and nothing stalls. Edge t is the edge at
+which the partition's input register samples the descriptor, and the header
+word leaves the output register after edge t+14. The stages are given in the
+following table.
+
+====  ======================================  ===============================================
+Edge  Registered at the edge                  Work in the cycle before
+====  ======================================  ===============================================
+t     descriptor and kind                     none (input register at the pins)
+t+1   flow hash first half, keys              CRC-32 over the first half of the key
+t+2   flow hash                               CRC-32 over the second half
+t+3   keys, configuration command             command leaves the top's second bus stage
+t+4   VNI map and next-hop addresses          bd and nhi[7:0] through the SRAM pin mux
+t+5   remote endpoint address                 bank select on the next-hop data, ep field
+t+6   ECMP group address, endpoint fields     grp field of the endpoint data
+t+7   group base and count, partial checksum  IPv4 header words known so far summed
+t+8   ECMP member address                     base + ((hash[15:0] x count) >> 16), modulo 256
+t+9   MAC rewrite address                     rw field of the member data
+t+10  rewrite entry, template                 8-to-1 select from the local template copy
+t+11  header, first stage                     template sip added to the checksum, byte lanes
+t+12  header, second stage                    checksum folded and inverted, shift after a tag
+t+13  header, third stage                     spare stage for the header builder
+t+14  output register at the pins             pipe 0 places a reply in its own slot
+====  ======================================  ===============================================
+
+Where only a field is selected, the next SRAM takes its address straight from
+the previous SRAM's read data (edges t+5, t+6 and t+9). Where arithmetic
+follows, the read data are registered first (the group entry at t+7 and the
+rewrite entry at t+10). A read-to-address stage leaves 943 ps less 240 ps of
+derated read delay, 50 ps of setup and 28 ps of uncertainty, which is 625 ps
+for the field select, the pin mux and the wire between the two macros. The 16
+by 8 bit ECMP multiply before t+8 needs a carry-save tree with a fast final
+adder, and its estimated slack is about 90 ps. The latency of 14 cycles is two
+below the limit of 16.
+
+3 Memories
+==========
+
+Each partition holds seven single-port SRAMs from the kit's fakeram set, each
+behind a wrapper with its own behavioural model. The memories are listed in
+the following table, with the edge at which a lookup or a command presents the
+address.
+
+====  ================  ===================  ============  ============  ============
+Code  Table             Macro                Words x bits  Size (um)     Address edge
+====  ================  ===================  ============  ============  ============
+0     VNI map           ``fakeram7_256x34``  256 x 34      8.93 x 42.0   t+4
+1     Next hop, bank 0  ``fakeram_256x64``   256 x 64      16.72 x 42.0  t+4
+2     Next hop, bank 1  ``fakeram_256x64``   256 x 64      16.72 x 42.0  t+4
+3     Remote endpoint   ``fakeram_256x64``   256 x 64      16.72 x 42.0  t+5
+4     ECMP group        ``fakeram7_256x32``  256 x 32      8.36 x 42.0   t+6
+5     ECMP member       ``fakeram_256x64``   256 x 64      16.72 x 42.0  t+8
+6     MAC rewrite       ``fakeram7_128x64``  128 x 64      16.72 x 21.6  t+9
+====  ================  ===================  ============  ============  ============
+
+The macros cover 3,896 um2 per partition. Both next-hop banks are read in
+every slot, and nhi[8] picks one of the two words. The entry bit maps are in
+the Bremen-NHR interface specification, section 5. The macros come with a
+typical timing view only, so sign-off derates them by 10%, and every figure
+that rests on them is an estimate. Read data appear 218 ps after the clock
+(240 ps derated). Address, data and enables need 50 ps of setup and 50 ps of
+hold, and every pin sits on the macro's left edge on M4. The SRAM pin mux
+selects lookup, configuration or BIST. The lookup leg takes the fastest input,
+and any hold delay is placed on the configuration and BIST legs.
+
+4 Configuration path
+====================
+
+4.1 Path and timing
+-------------------
+
+Partition 0 passes a configuration packet on ``cfg_req_*`` to the decoder at
+the elbow, which issues it as a command on ``cfg_cmd_*`` unless it is refused
+or invalid. Read data return on ``cfg_rsp_*`` through an OR chain in the strip
+and reach partition 0 on ``cfg_reply_*``. The path is given in the following
+table.
+
+==========  ==========================  =======================================
+Edge        Place                       Action
+==========  ==========================  =======================================
+t           partition 0 input register  packet sampled
+t+1         decoder at the elbow        packet checked and decoded
+t+2         bus strip                   command register stage
+t+3         every partition             command register
+t+4 to t+9  every partition             each table at its address edge
+t+10        every partition             template copy written, read data driven
+t+11, t+12  bus strip                   read data gathered and registered
+t+12        top                         master template copy written or read
+t+13        partition 0                 reply registered
+t+14        partition 0                 reply in the header word
+==========  ==========================  =======================================
+
+The command bus is 131 wires. Its data field has 113 bits, the 112 bits of a
+template and its valid bit, so that one packet writes a whole template. The
+other 18 wires are valid, write, table (4), pipe (3), all and address (8).
+This corrects an earlier estimate of a 112-bit field and about 130 wires,
+which left out the template's valid bit. The response bus is 114 wires.
+
+The reply path has exactly three register stages. Should flat timing need one
+more stage on either bus, the latency becomes 15 cycles and every later edge
+moves by one. That is still within 16, but it changes the Bremen-NHR interface
+specification and the testbench.
+
+4.2 Slot rules
+--------------
+
+The route lookup holds pipes 1 and above idle in every slot in which pipe 0
+carries a configuration packet, and that configuration slot travels down every
+pipe in lockstep with the packet. In that slot every pipe's SRAM pin mux
+selects the command, whatever the pipe carries. A write is therefore seen by
+every descriptor sampled after edge t and by none sampled before, in every
+pipe and for every table and template. A valid descriptor that still arrives
+on another pipe in an issued command's slot gives an exception word and adds
+one to that pipe's counter (table 8), and the command is carried out in that
+pipe as in every other.
+
+Configuration packets must be at least 8 slots apart, because the command
+register in a partition is busy from t+3 to t+10. The spacing is counted from
+the last issued packet, and a refused or invalid packet does not restart it.
+With packets at slots 0, 7 and 14, the first is issued, the second refused and
+the third issued. A read names one pipe, and a write names one pipe or every
+pipe. Template commands ignore the pipe field. The checks, their order and the
+reply codes are in the Bremen-NHR interface specification, section 8.
+
+5 Templates
+===========
+
+A tunnel template holds the outer IPv4 source address (32 bits), the UDP
+destination port (16 bits), the 8-byte Geneve option (64 bits) and a valid
+bit, 113 bits in all. The top holds the master copy of the eight templates,
+and every pipe holds a local copy of 904 flops that its lookup reads, so that
+no template bus runs from the top to the partitions.
+
+A descriptor selects its template once, at edge t+10, by the endpoint's tpl
+field. The template's source address is added to the IPv4 checksum after that
+edge, so that no descriptor sees two versions of a template. A template write
+changes every local copy at edge t+10 of its slot and the master copy at edge
+t+12, which is the edge at which template reads are answered from the master
+copy. Template reads and writes thus keep packet order with every other
+command. The reset clears every template's valid bit, and a descriptor whose
+template is not valid gives an exception word, so that no header goes out with
+a zero source address or UDP port.
+
+6 Exceptions
+============
+
+Every valid descriptor gives exactly one header word. Where the lookup cannot
+build a header, the word is an exception word, with status bit 7 set and the
+prefix, length and port fields at 0. This happens for a descriptor of kind 3,
+or of kind 2 off pipe 0, for a valid descriptor on another pipe in an issued
+command's slot, and when an entry along the walk or the template is not valid.
+It also happens when the ECMP member count is 0, when the outer frame length
+would exceed 65,535 bytes and when the prefix would exceed 64 bytes. Where
+several apply, the first in the order of the Bremen-NHR interface
+specification, section 6.2 is reported, and that section gives the codes.
+
+The last cause is a limit of the output format. The untagged VXLAN prefix is
+50 bytes (Ethernet 14, IPv4 20, UDP 8, VXLAN 8). A tag adds 4, Geneve adds 8
+and the inner MAC adds 6. Geneve with a tag and the inner MAC would need 68
+bytes, and the 512-bit prefix holds 64, so that combination always resolves as
+an exception with its own code. The other seven combinations give the lengths
+50, 54, 56, 58, 60, 62 and 64, which are all different. A good status carries
+that length in bits 6:0, so the packet editor knows where the prefix ends and
+whether it holds the inner MAC.
+
+7 Clocks, resets and modes
+==========================
+
+7.1 Clocks and modes
+--------------------
+
+The port ``clk`` carries the core clock and the scan shift clock, and ``tck``
+runs only the test access port. The SDC clocks are given in the following
+table.
+
+=========  =======  ===================  ==================  =========================
+SDC clock  Port     Period               Modes               Uncertainty (setup, hold)
+=========  =======  ===================  ==================  =========================
+``clk``    ``clk``  0.943 ns             func, mbist         28 ps, 8 ps
+``clk``    ``clk``  10 ns                shift               28 ps, 8 ps
+``tck``    ``tck``  40 ns, asynchronous  func, shift, mbist  28 ps, 8 ps
+=========  =======  ===================  ==================  =========================
+
+Each mode has its own SDC for sign-off. The modes are given in the following
+table.
+
+=====  ==========  ===========  =============  ==================================
+Mode   Core clock  ``scan_en``  ``scan_mode``  SRAM pins driven by
+=====  ==========  ===========  =============  ==================================
+func   943 ps      0            0              lookup and configuration
+shift  10 ns       1            1              scan (SRAM outputs bypassed)
+mbist  943 ps      0            0              BIST engines, started from the TAP
+=====  ==========  ===========  =============  ==================================
+
+``scan_mode`` is 1 throughout scan test, in shift and in capture, and selects
+the SRAM output bypass and the clock gates' test enable. The constraints used
+while the layout is built leave ``scan_en`` and ``scan_mode`` free, because
+with ``scan_en`` held at 1 the timer passes no clock through a gate whose test
+enable is set, and the gated registers' shift paths would go untimed and
+unrepaired. Only the sign-off mode SDCs set them.
+
+The only clock-domain crossings are between the TAP's data registers and the
+core at the elbow, through synchronizer wrappers. BIST control is
+quasi-static, and BIST status is captured only under its synchronized done
+bit.
+
+7.2 Resets
+----------
+
+``rst_n`` is synchronous to ``clk``. It is registered at the elbow, passes a
+second stage on its way to the partitions and is registered once more at each
+partition edge, and the top's own registers see the same three stages. The
+whole core therefore enters and leaves reset at the same edge. With n the
+first edge at which ``rst_n`` is sampled low and m the first at which it is
+sampled high again, the reset timing is given in the following table.
+
+==================================================================  ======================
+Event                                                               Edge
+==================================================================  ======================
+every core register takes its reset value, ``hdr_valid`` is 0       n+3
+descriptors lost in flight                                          sampled at n-11 to n+2
+every pipe writes zeros to its seven tables, one address per cycle  m+3 to m+258
+descriptors dropped with no header word                             sampled up to m+258
+first descriptor accepted                                           sampled at m+259
+==================================================================  ======================
+
+The reset clears the template valid bits, the counters and the BIST status.
+The tables keep their contents until the clear pass, which makes sure that no
+entry left from power-up reads as valid. ``trst_n`` resets the test access
+port, its instruction register and the BIST control register asynchronously
+and touches no core register. The exact rules are in the Bremen-NHR interface
+specification, section 9.
+
+8 Floorplan and clocking
+========================
+
+8.1 Outline
+-----------
+
+The outline is an L with its long arm along the south edge and its short arm
+along the west edge, wrapped around the packet editor to the north-east. The
+elbow is a 183 um square at the south-west corner. Each arm holds a 12 um bus
+strip along its outer edge, then the partitions, then 2 um along its inner
+edge. The long arm holds pipes 0 to 4 with pipe 0 next to the elbow, and the
+short arm holds pipes 5 to 7. Partitions are 12 um apart, and a 12 um gap
+separates the elbow from the first partition of each arm.
+
+The outline follows from the cell estimate, about 5,500 scan flops per
+partition and 53% utilization, as the following table shows. It is derived
+again from the first synthesis.
+
+==========================  =======================================  =============================
+Item                        Value                                    Derivation
+==========================  =======================================  =============================
+SRAM area per partition     3,896 um2                                the seven macros of section 3
+Cell area per partition     about 3,600 um2                          24,000 cells
+Partition area at 53%       14,143 um2                               (3,896 + 3,600) / 0.53
+Partition core              84 x 169 um (south), 169 x 84 um (west)  14,196 um2, 52.8% used
+Arm depth and elbow         183 um                                   12 + 169 + 2
+Long arm beyond the elbow   482 um                                   12 + 5 x 84 + 4 x 12 + 2
+Short arm beyond the elbow  290 um                                   12 + 3 x 84 + 2 x 12 + 2
+Bounding box                665 x 473 um                             183 + 482, 183 + 290
+Outline area                0.175 mm2                                665 x 183 + 290 x 183
+Far end of the long arm     about 480 um from the elbow              12 + 5 x 84 + 4 x 12
+==========================  =======================================  =============================
+
+8.2 Pins
+--------
+
+Descriptors enter the top on its outer edges and cross the bus strip to each
+partition's outer edge. Headers leave each partition's inner edge and run 2 um
+to the top's pins on the same layer. The test access port, the scan pins,
+``clk`` and ``rst_n`` sit on the elbow's outer edges. The partition pins are
+given in the following table.
+
+=======================================  =====  ======================  =====================
+Pins                                     Count  South partition         West partition
+=======================================  =====  ======================  =====================
+``desc_*``                               337    outer (south) edge, M5  outer (west) edge, M4
+``hdr_*``                                545    inner (north) edge, M5  inner (east) edge, M4
+configuration, BIST, scan, reset, clock  561    west edge, M4           south edge, M5
+=======================================  =====  ======================  =====================
+
+An 84 um edge holds 1,750 tracks at the 48 nm pitch of M4 and M5, which is 875
+pin slots at two tracks a pin. The descriptor pins fill 39% of the outer edge
+and the header pins 62% of the inner edge. A band of logic along each of these
+two edges keeps the SRAMs and the partition's own M5 straps out of the pin
+windows. The other 561 pins sit on the side edge toward the elbow, near the
+outer corner where the strip turns into the channel. At two tracks a pin they
+take about 54 um of the 169 um edge.
+
+8.3 SRAM placement
+------------------
+
+In a south partition the SRAMs stand in two columns against the east and west
+edges, between the input band and the output band. The west column is mirrored
+so that every macro's pin edge faces the logic between the columns. The west
+column holds, from the south, the VNI map, both next-hop banks and the MAC
+rewrite table. The east column holds, from the south, the remote endpoint,
+ECMP group and ECMP member tables. The walk thus climbs from the descriptor
+pins through the first level in the west column, crosses to the east column
+for the endpoint, group and member, and returns west for the rewrite table
+under the header builder and the output registers. The west column is 147.6 um
+tall, which leaves 21.4 um of the height for the two bands, and the columns
+take 33.4 um of the width.
+
+A west partition keeps the same order from west to east. Its 84 um height has
+room for one row of 42 um macros only, so they stand in one row through the
+middle, each with its own logic in the gap to its west where its pins are. The
+seven macros take 100.9 um of the 169 um width, which leaves about 68 um for
+these gaps, and the rest of the logic sits in the two 21 um rows above and
+below.
+
+8.4 Routing, strips and channels
+--------------------------------
+
+Partitions use M1 to M6 and route signals up to M5, with their supply pins on
+M6. The top routes signals on M1 to M7 in the elbow, the strips and the
+channels, and crosses partitions on M7 only. M8 and M9 carry power only.
+Repeaters and the bus register stages stand in the strips.
+
+At its elbow end the south strip carries the command bus (131), the response
+bus (114), 40 scan wires, 30 BIST wires and the reset and scan controls (3),
+318 wires in all. They run along the strip on M4 and M6, where 12 um holds 250
+and 187 tracks, so the strip is about 73% full on these two layers. The
+descriptors cross it on M5. The west strip carries 290 wires on M5 and M7,
+about 66% of their tracks, and the descriptors cross it on M4.
+
+A channel feeds the side pins of the partition on its far side from the elbow.
+For pipes 1 and above, 263 of the 561 side pins are routed, because the
+``cfg_req_*`` outputs are unused and ``cfg_reply_*`` and ``pipe_id`` are tied
+at the top. A 12 um channel holds 770 tracks on its three lengthwise layers
+(333 at 36 nm, 250 at 48 nm and 187 at 64 nm), so it is about 34% full where
+it leaves the strip. Partition 0's side edge faces the elbow, so its
+configuration request and reply run straight across the 12 um gap.
+
+8.5 Port budgets
+----------------
+
+The top's inputs have 470 ps of input delay and its outputs 377 ps of output
+delay in func and mbist, driven by ``BUFx4_ASAP7_75t_R`` into 5 fF. Every
+partition input is registered at the partition edge and every output comes
+from a register. An input therefore has 943 ps less 470 ps and 28 ps of
+uncertainty, about 445 ps, for the wire across the 12 um strip and the
+register's setup. An output has about 538 ps for the clock to output of the
+partition's output register and the 2 um to the top's pin.
+
+8.6 Clocking
+------------
+
+``clk`` enters at the elbow's outer edge. The top's clock tree runs through
+the elbow and the strips to each partition's ``clk`` pin on its side edge, and
+each partition has its own tree behind that pin. The bus stages in the strips
+and the partitions' port registers form register-to-register paths across the
+partition boundary, so the top's tree is balanced against each partition's
+insertion delay from its timing view, and skew at the port registers is
+checked at sign-off. ``tck`` stays in the elbow.
+
+9 Power
+=======
+
+Power enters through the package's 50 um checkerboard of VDD and VSS bumps
+over the whole L. The 0.175 mm2 outline has about 70 bump sites, 35 for each
+rail. Each bump lands on a 16 um square pad on M9, and the grid is fed at
+points spread on the straps under each pad. The top's grid uses M8 and M9 and
+reaches each partition's M6 supply pins through M7.
+
+The static drop must not exceed 3% per rail at 1.25 times the peak workload's
+power. Static drop is proportional to current, so the limit is 2.4% at the
+workload's own power. The drops of the two levels add, and the limit is shared
+between them as the following table shows, at the workload's own power unless
+stated.
+
+====================================  ====  =========
+Path                                  Drop  At 0.63 V
+====================================  ====  =========
+bumps to partition supply pins (top)  1.8%  11.3 mV
+partition supply pins to cells        0.6%  3.8 mV
+sum                                   2.4%  15.1 mV
+sum at 1.25 times the power           3.0%  18.9 mV
+====================================  ====  =========
+
+The top takes the larger share because its grid carries the whole block's
+current from the bumps, while a partition's grid carries only its own over
+short distances from its M6 pins. The peak workload is every pipe resolving
+back-to-back tunneled packets with random keys, so every table, both next-hop
+banks included, is read in every cycle. For the IR analysis each 256-word SRAM
+counts as 2.0 mW and the 128 x 64 SRAM as 1.2 mW on top of its Liberty power.
+That is 13.2 mW per partition and 105.6 mW in the block, and every figure that
+rests on them is an estimate. The first estimate of the block's power is about
+360 mW, or about 2.1 W/mm2. At 0.63 V that is 571 mA, about 16 mA per VDD
+bump, so M8 and M9 need wide straps.
+
+10 Test
+=======
+
+Every core register is a scan flop, and every clock gate has a test enable.
+Each partition instance is its own test module in the sense of the modular
+test approach in "Testing 3D Chips Containing Through-Silicon Vias",
+section 4. Every partition port is registered inside the partition, so its
+four balanced chains test it on its own, and the top's two chains cover the
+elbow and the bus strips. With about 5,500 flops, a partition chain holds
+about 1,375 flops, and one load takes about 14 us at 100 MHz. The chains are
+stitched in the layout, and their numbering is in the Bremen-NHR interface
+specification, section 2. Under ``scan_mode`` each SRAM's outputs are bypassed
+to its registered inputs, so that no unknown value reaches a scan flop at
+capture. With ``scan_mode`` at 0 the BIST reads the arrays themselves, so a
+faulty memory cannot pass through the bypass.
+
+An IEEE 1149.1 test access port at the elbow starts each partition's memory
+BIST at the core clock and reads back done, fail and the failing memory for
+each pipe, so a failing pipe is identified on its own. The BIST runs March C-
+on the seven SRAMs in parallel. That is ten operations per word, or about
+2,560 cycles for a 256-word memory if one operation is issued per cycle. Every
+run ends with the clear pass of section 7.2. A start counts only when the
+synchronized start bit rises after it has been seen at 0 since the last reset,
+so a start bit left at 1 cannot restart BIST over live traffic after a core
+reset. BIST is run with traffic stopped. The instructions and register maps
+are in the Bremen-NHR interface specification, section 10. On the final
+netlist, BIST must pass clean memories and flag a faulty one in each instance.
+
+11 Sizing
+=========
+
+The number of partitions is the parameter ``PIPES`` in a package of the top.
+It is 8 in this design, and the Bremen-NHR interface specification is written
+for 8. After the first synthesis it is set to 8, 7 or 6, whichever brings the
+total nearest 206,000 cells, and the rate scales with it. The options are
+given in the following table.
+
++-----------+-----------+----------+-----------------+--------------------+
+| ``PIPES`` | South arm | West arm | Estimated cells | Lookups per second |
++===========+===========+==========+=================+====================+
+| 8         | 5         | 3        | 206,000         | 8.48 G             |
++-----------+-----------+----------+-----------------+--------------------+
+| 7         | 4         | 3        | 182,000         | 7.42 G             |
++-----------+-----------+----------+-----------------+--------------------+
+| 6         | 4         | 2        | 158,000         | 6.36 G             |
++-----------+-----------+----------+-----------------+--------------------+
+| Chosen    | set at first synthesis                                      |
++-----------+-------------------------------------------------------------+
+
+An error of about 7% in the cell estimate can move the choice by one
+partition. That is accepted, and the chosen value and the synthesized cell
+counts are recorded with the first synthesis.
+
+12 Targets
+==========
+
+The targets are given in the following table. The design values are derived in
+the sections above and are not measured results.
+
+===================================  =================================  ========================
+Target                               Limit                              Design value
+===================================  =================================  ========================
+Setup, slow corner, 5% OCV           no violation in any mode           measured at sign-off
+Hold, slow and fast corners          no violation in any mode           measured at sign-off
+Rate                                 one descriptor per cycle per pipe  one, no stall
+Latency                              at most 16 cycles                  14 cycles
+Static IR drop per rail              3% at 1.25 times peak power        1.8% top, 0.6% partition
+SLVT cells                           at most 32%                        measured on the layout
+Partition utilization at RTL freeze  53%                                52.8% at 84 x 169 um
+Channels between partitions          at most 12 um                      12 um
+Input delay at the top               470 ps                             445 ps left inside
+Output delay at the top              377 ps                             538 ps left inside
+===================================  =================================  ========================
+
+The testbench reports the rate as lookups per pipe per cycle from the
+sustained workload and the latency from every run.

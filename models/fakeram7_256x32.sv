@@ -1,0 +1,62 @@
+// ============================================================================
+// fakeram7_256x32.sv : behavioural model of the 256 x 32 kit SRAM
+// ============================================================================
+
+module fakeram7_256x32 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  parameter int BITS       = 32;
+  parameter int WORD_DEPTH = 256;
+  parameter int ADDR_WIDTH = 8;
+
+  output logic [BITS-1:0]       rd_out;
+  input  logic [ADDR_WIDTH-1:0] addr_in;
+  input  logic                  we_in;
+  input  logic [BITS-1:0]       wd_in;
+  input  logic                  clk;
+  input  logic                  ce_in;
+
+  logic [BITS-1:0] mem [WORD_DEPTH];
+  logic            stuck_bit0;
+
+  // ---------------------------------------------------------------------------
+  // Fault injection
+  // ---------------------------------------------------------------------------
+
+  // A bench names memories by a part of their instance path in +sram_fault,
+  // and each named memory then reads data bit 0 as 1 at every address.
+  function automatic bit path_contains(string text, string part);
+    if (part.len() == 0 || part.len() > text.len())
+      return 1'b0;
+    for (int start = 0; start + part.len() <= text.len(); start++)
+      if (text.substr(start, start + part.len() - 1) == part)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  initial begin
+    string pattern;
+    stuck_bit0 = 1'b0;
+    if ($value$plusargs("sram_fault=%s", pattern))
+      stuck_bit0 = path_contains($sformatf("%m"), pattern);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Array
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in)
+        mem[addr_in] <= wd_in;
+      rd_out <= mem[addr_in] | BITS'(stuck_bit0);
+    end
+  end
+
+endmodule

@@ -1,0 +1,87 @@
+{
+  "top": "nhr_part_south",
+  "files": [
+    "rtl/nhr_pkg.sv",
+    "rtl/nhr_sync.sv",
+    "rtl/nhr_clock_gate.sv",
+    "rtl/nhr_sram_256x64.sv",
+    "rtl/nhr_sram_256x34.sv",
+    "rtl/nhr_sram_256x32.sv",
+    "rtl/nhr_sram_128x64.sv",
+    "rtl/nhr_flow_hash.sv",
+    "rtl/nhr_table_walk.sv",
+    "rtl/nhr_ecmp_select.sv",
+    "rtl/nhr_template_store.sv",
+    "rtl/nhr_header_builder.sv",
+    "rtl/nhr_output_stage.sv",
+    "rtl/nhr_cfg_slave.sv",
+    "rtl/nhr_mbist.sv",
+    "rtl/nhr_pipe.sv",
+    "rtl/nhr_part_south.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "nhr_tb",
+    "files": [
+      "rtl/nhr_part_west.sv",
+      "rtl/nhr_reset_pipe.sv",
+      "rtl/nhr_cfg_decoder.sv",
+      "rtl/nhr_template_master.sv",
+      "rtl/nhr_reply_gather.sv",
+      "rtl/nhr_tap.sv",
+      "rtl/nhr_bist_ctrl.sv",
+      "rtl/nhr_top.sv",
+      "tb/nhr_ref_model.sv",
+      "tb/nhr_tb.sv"
+    ],
+    "inc": [],
+    "instance": "dut.g_south[0].u_part",
+    "plusargs": [
+      "+test=workload",
+      "+test=config",
+      "+test=spacing",
+      "+test=template_live",
+      "+test=exceptions",
+      "+test=collision",
+      "+test=reset",
+      "+test=trst",
+      "+test=bist",
+      "+test=bist_fault"
+    ]
+  },
+  "spec": "doc/interface.rst",
+  "model": "tb/nhr_ref_model.sv",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_256x34",
+    "fakeram7_256x32",
+    "fakeram7_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/nhr_part_south/config.mk",
+    "sdc": [
+      "sdc/nhr_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,69 @@
+# ==========================================================================
+# nhr_top.toml : sign-off configuration of the top level
+# ==========================================================================
+
+include = "signoff/nhr_top.limits.toml"
+design  = "designs/nhr_top.json"
+
+[files]
+synth = "build/nhr_top/synth.v"
+def   = "build/nhr_top/final.def"
+gds   = "build/nhr_top/final.gds"
+
+# ==========================================================================
+# Modes
+# ==========================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["sdc/nhr_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["sdc/nhr_top_shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["sdc/nhr_top_mbist.sdc"]
+
+# ==========================================================================
+# Partitions and SRAM models
+# ==========================================================================
+
+[[macro]]
+name = "nhr_part_south"
+lef  = "build/nhr_part_south/views/nhr_part_south.lef"
+gds  = "build/nhr_part_south/final.gds"
+lib  = { slow = "build/nhr_part_south/views/nhr_part_south_slow.lib", fast = "build/nhr_part_south/views/nhr_part_south_fast.lib", typical = "build/nhr_part_south/views/nhr_part_south_typical.lib" }
+
+[[macro]]
+name = "nhr_part_west"
+lef  = "build/nhr_part_west/views/nhr_part_west.lef"
+gds  = "build/nhr_part_west/final.gds"
+lib  = { slow = "build/nhr_part_west/views/nhr_part_west_slow.lib", fast = "build/nhr_part_west/views/nhr_part_west_fast.lib", typical = "build/nhr_part_west/views/nhr_part_west_typical.lib" }
+
+[[macro]]
+name  = "fakeram_256x64"
+model = ["models/fakeram_256x64.sv"]
+
+[[macro]]
+name  = "fakeram7_256x34"
+model = ["models/fakeram7_256x34.sv"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# ==========================================================================
+# Scan
+# ==========================================================================
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"

@@ -23,33 +23,56 @@ module nhr_reply_gather
 );
 
   // ==========================================================================
-  // Gather in the strip, edge t+11
+  // Gather in each arm's strip, edge t+11
   // ==========================================================================
 
-  logic                      any_valid;
-  logic [CFG_DATA_WIDTH-1:0] any_data;
-  logic                      gather_valid;
-  logic [CFG_DATA_WIDTH-1:0] gather_data;
+  // Each arm has its own gather register, so that no read path runs from the
+  // far end of an arm to the elbow in one cycle.
+  logic                      south_valid;
+  logic [CFG_DATA_WIDTH-1:0] south_data;
+  logic                      west_valid;
+  logic [CFG_DATA_WIDTH-1:0] west_data;
+  logic                      south_gather_valid;
+  logic [CFG_DATA_WIDTH-1:0] south_gather_data;
+  logic                      west_gather_valid;
+  logic [CFG_DATA_WIDTH-1:0] west_gather_data;
 
   always_comb begin
-    any_valid = |rsp_valid;
-    any_data  = '0;
+    south_valid = 1'b0;
+    south_data  = '0;
+    west_valid  = 1'b0;
+    west_data   = '0;
     for (int p = 0; p < PIPES; p++) begin
-      any_data = any_data | rsp_data[p];
+      if (p < SOUTH_PIPES) begin
+        south_valid = south_valid | rsp_valid[p];
+        south_data  = south_data | rsp_data[p];
+      end else begin
+        west_valid = west_valid | rsp_valid[p];
+        west_data  = west_data | rsp_data[p];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      gather_valid <= 1'b0;
+      south_gather_valid <= 1'b0;
+      west_gather_valid  <= 1'b0;
     end else begin
-      gather_valid <= any_valid;
+      south_gather_valid <= south_valid;
+      west_gather_valid  <= west_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    gather_data <= any_data;
+    south_gather_data <= south_data;
+    west_gather_data  <= west_data;
   end
+
+  logic                      gather_valid;
+  logic [CFG_DATA_WIDTH-1:0] gather_data;
+
+  assign gather_valid = south_gather_valid | west_gather_valid;
+  assign gather_data  = south_gather_data | west_gather_data;
 
   // ==========================================================================
   // Reply register, edge t+12

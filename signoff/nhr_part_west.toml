@@ -11,6 +11,43 @@ def   = "build/nhr_part_west/final.def"
 gds   = "build/nhr_part_west/final.gds"
 
 # ==========================================================================
+# Port budgets
+# ==========================================================================
+
+# Derived in the block specification from the top's 470 ps input and 377 ps
+# output budgets plus the bus strip's crossing; configuration, BIST, reset
+# and scan ports split the period 70/30 with the top's registers.
+[[timing.port]]
+name      = "*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.660]
+output_ns = [0.0, 0.660]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["desc_valid", "desc_data*"]
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.500]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = ["hdr_valid", "hdr_data*"]
+modes     = ["func", "mbist"]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+# ==========================================================================
 # Modes
 # ==========================================================================
 

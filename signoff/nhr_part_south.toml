@@ -16,15 +16,8 @@ gds   = "build/nhr_part_south/final.gds"
 
 # Derived in the block specification from the top's 470 ps input and 377 ps
 # output budgets plus the bus strip's crossing; configuration, BIST, reset
-# and scan ports split the period 70/30 with the top's registers.
-[[timing.port]]
-name      = "*"
-modes     = ["func", "mbist"]
-input_ns  = [0.0, 0.660]
-output_ns = [0.0, 0.660]
-driver    = "BUFx4_ASAP7_75t_R"
-load_ff   = 5.0
-
+# and scan ports split the period 70/30 with the top's registers. The first
+# entry that matches a port binds it.
 [[timing.port]]
 name      = ["desc_valid", "desc_data*"]
 modes     = ["func", "mbist"]
@@ -36,6 +29,14 @@ load_ff   = 5.0
 name      = ["hdr_valid", "hdr_data*"]
 modes     = ["func", "mbist"]
 output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func", "mbist"]
+input_ns  = [0.0, 0.660]
+output_ns = [0.0, 0.660]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 5.0
 

@@ -50,6 +50,7 @@
     "instance": "dut.g_west[5].u_part",
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=2",
       "+test=config",
       "+test=spacing",
       "+test=template_live",
@@ -58,7 +59,7 @@
       "+test=reset",
       "+test=trst",
       "+test=bist",
-      "+test=bist_fault"
+      "+test=bist_fault +sram_fault=g_south[3].u_part.u_pipe.u_table_walk.u_group"
     ]
   },
   "spec": "doc/interface.rst",

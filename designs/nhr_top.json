@@ -61,6 +61,7 @@
     "inc": [],
     "plusargs": [
       "+test=workload",
+      "+test=workload +seed=2",
       "+test=config",
       "+test=spacing",
       "+test=template_live",
@@ -69,7 +70,7 @@
       "+test=reset",
       "+test=trst",
       "+test=bist",
-      "+test=bist_fault"
+      "+test=bist_fault +sram_fault=g_south[3].u_part.u_pipe.u_table_walk.u_group"
     ]
   },
   "spec": "doc/interface.rst",

@@ -130,12 +130,10 @@ module nhr_pipe (
   end
 
   always_ff @(posedge clk) begin
-    exception_q[1] <= kind == KIND_OTHER || (kind == KIND_CONFIG && !pipe_zero) ? EXC_KIND : EXC_NONE;
     bd_q[1]        <= desc_q[303:296];
     nhi_q[1]       <= desc_q[312:304];
     length_q[1]    <= desc_q[328:313];
     for (int s = 2; s <= 3; s++) begin
-      exception_q[s] <= exception_q[s-1];
       bd_q[s]        <= bd_q[s-1];
       nhi_q[s]       <= nhi_q[s-1];
     end
@@ -310,6 +308,9 @@ module nhr_pipe (
   logic [2:0]  pcp10_q;
 
   always_ff @(posedge clk) begin
+    exception_q[1] <= kind == KIND_OTHER || (kind == KIND_CONFIG && !pipe_zero) ? EXC_KIND : EXC_NONE;
+    exception_q[2] <= exception_q[1];
+    exception_q[3] <= exception_q[2];
     bank4_q        <= nhi_q[3][8];
     exception_q[4] <= exception_q[3] != EXC_NONE ? exception_q[3]
                     : collision                  ? EXC_COLLISION

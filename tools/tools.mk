@@ -35,4 +35,8 @@ LEC            := eqcheck
 LEC_RUN         = $(LEC) --config
 LEC_VERSION    := $(shell $(LEC) --version 2>&1 | head -1)
 
+# Reference from the RTL, job from tools/equiv_job.yaml, then the check:
+# $(EQUIV_RUN) NETLIST FOLDER.
+EQUIV_RUN       = tools/equiv.sh
+
 TOOL_VERSIONS   = $(SYNTH_VERSION) $(PNR_VERSION)

@@ -20,7 +20,12 @@ MAIN_BLOCK     := nhr_part_south
 # Entry points
 # ==========================================================================
 
-.PHONY: ci-flow
+.PHONY: ci ci-flow
+
+# Landing checks: function at every level, the main partition placed and
+# proved against its RTL, early sign-off of every level
+ci:
+	scripts/ci.sh
 
 ci-flow:
 	$(MAKE) --no-print-directory BLOCK=$(MAIN_BLOCK) place check-floorplan
@@ -36,6 +41,24 @@ place-%:
 
 check-floorplan-%:
 	$(MAKE) --no-print-directory BLOCK=$* check-floorplan
+
+cts-%:
+	$(MAKE) --no-print-directory BLOCK=$* cts
+
+route-%:
+	$(MAKE) --no-print-directory BLOCK=$* route
+
+final-%:
+	$(MAKE) --no-print-directory BLOCK=$* final
+
+abstract-%:
+	$(MAKE) --no-print-directory BLOCK=$* abstract
+
+equiv-%:
+	$(MAKE) --no-print-directory BLOCK=$* equiv
+
+image-%:
+	$(MAKE) --no-print-directory BLOCK=$* image
 
 clean-%:
 	rm -rf build/$*
@@ -82,6 +105,7 @@ BLOCK_VIEWS    := $(BLOCK_LEFS) $(BLOCK_SLOW_LIBS) $(BLOCK_FAST_LIBS)
 export DESIGN BLOCK THREADS SYNTH_EFFORT PLATFORM_DIR TECH_LEF SC_LEFS
 export MACRO_LEFS MACRO_LIBS SYNTH_LIBS SLOW_LIBS FAST_LIBS
 export SYNTH_DONT_USE DONT_USE
+export CLOCK_PORTS SCAN_ENABLE SCAN_OUTPUTS
 
 export SYNTH_FILES     = $(VERILOG_FILES)
 export SYNTH_SDC       = $(SDC_FLOW)
@@ -114,6 +138,8 @@ SETUP_TCL      := flow/common/setup.tcl flow/common/checks.tcl flow/$(BLOCK)/set
 FLOORPLAN_TCL  := $(SETUP_TCL) flow/common/floorplan.tcl flow/common/layout.tcl flow/common/pdn.tcl \
                   flow/common/scan_swap.tcl flow/$(BLOCK)/floorplan.tcl
 PLACE_TCL      := $(SETUP_TCL) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl
+CTS_TCL        := $(SETUP_TCL) flow/common/cts.tcl flow/common/report.tcl flow/$(BLOCK)/clock.tcl
+ROUTE_TCL      := $(SETUP_TCL) flow/common/route.tcl flow/common/report.tcl
 
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(VERILOG_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(BLOCK_SLOW_LIBS), \
@@ -127,15 +153,26 @@ $(BUILD)/place.stamp: $(BUILD)/floorplan.odb FORCE
 	$(call stamp,$(BUILD)/floorplan.odb $(SDC_FILES) $(PLACE_TCL) $(BLOCK_VIEWS), \
 	  DESIGN $(KIT_VARS) PNR_VERSION THREADS)
 
+$(BUILD)/cts.stamp: $(BUILD)/placed.odb FORCE
+	$(call stamp,$(BUILD)/placed.odb $(SDC_FILES) $(CTS_TCL) $(BLOCK_VIEWS), \
+	  DESIGN $(KIT_VARS) PNR_VERSION THREADS)
+
+$(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
+	$(call stamp,$(BUILD)/cts.odb $(SDC_FILES) $(ROUTE_TCL) $(BLOCK_VIEWS), \
+	  DESIGN $(KIT_VARS) PNR_VERSION THREADS)
+
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place cts route final check-floorplan
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+route: $(BUILD)/final.odb
+final: $(BUILD)/final.def $(BUILD)/final.gds
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
 	@mkdir -p $(REPORTS) $(LOGS)
@@ -145,14 +182,137 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.stamp
 	@mkdir -p $(REPORTS) $(LOGS)
 	STAGE_INPUT=$(BUILD)/synth.v $(PNR_RUN) flow/common/floorplan.tcl 2>&1 | tee $(LOGS)/floorplan.log
 
-$(BUILD)/placed.odb: $(BUILD)/place.stamp
+$(BUILD)/placed.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(BUILD)/place.stamp
 	@mkdir -p $(REPORTS) $(LOGS)
 	STAGE_INPUT=$(BUILD)/floorplan.odb $(PNR_RUN) flow/common/place.tcl 2>&1 | tee $(LOGS)/place.log
+
+$(BUILD)/cts.odb $(BUILD)/cts.def $(BUILD)/cts.v &: $(BUILD)/cts.stamp
+	@mkdir -p $(REPORTS) $(LOGS)
+	STAGE_INPUT=$(BUILD)/placed.odb $(PNR_RUN) flow/common/cts.tcl 2>&1 | tee $(LOGS)/cts.log
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/route.stamp
+	@mkdir -p $(REPORTS) $(LOGS)
+	STAGE_INPUT=$(BUILD)/cts.odb $(PNR_RUN) flow/common/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# The SRAMs have no layout in the kit and stay empty in the GDS.
+CELL_GDS       := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/final.gds: $(BUILD)/final.def flow/common/gds_merge.py
+	klayout -zz -r flow/common/gds_merge.py -rd def_file=$< -rd gds_file=$@ \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" \
+	  -rd cell_gds="$(CELL_GDS)" -rd empty_cells='fakeram.*' 2>&1 | tee $(LOGS)/gds.log
 
 # CHECK_DEF=FILE holds another layout of the block to the same targets.
 CHECK_DEF      ?= $(BUILD)/placed.def
 
 check-floorplan: $(BUILD)/placed.odb
 	CHECK_DEF=$(CHECK_DEF) $(PNR_RUN) scripts/check_floorplan.tcl 2>&1 | tee $(LOGS)/check_floorplan.log
+
+# --------------------------------------------------------------------------
+# Views for the level above
+# --------------------------------------------------------------------------
+
+# VIEW_STAGE names the database that the views are written from: final,
+# or placed and cts for an early start of the top.
+VIEW_STAGE     ?= final
+VIEWS          := $(BUILD)/views
+TYPICAL_LIBS   := $(call cell_libs,TT) $(SRAM_LIBS) $(BLOCK_FAST_LIBS)
+VIEW_LIBS_slow     = $(SLOW_LIBS)
+VIEW_LIBS_fast     = $(FAST_LIBS)
+VIEW_LIBS_typical  = $(TYPICAL_LIBS)
+VIEW_TCL       := flow/common/views.tcl flow/common/checks.tcl $(SDC_VIEWS)
+
+.PHONY: abstract
+
+abstract: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
+          $(VIEWS)/$(DESIGN)_typical.lib
+
+# Each corner runs in a session of its own: $(call view_run,CORNER).
+define view_run
+	@mkdir -p $(VIEWS) $(LOGS)
+	STAGE_INPUT=$(BUILD)/$(VIEW_STAGE).odb VIEWS_DIR=$(VIEWS) VIEW_CORNER=$(1) \
+	  VIEW_LIBS="$(VIEW_LIBS_$(1))" SDC_VIEWS=$(SDC_VIEWS) VIEW_LEF=$(if $(filter slow,$(1)),1,0) \
+	  CLOCK_TREE_BUILT=$(if $(filter placed,$(VIEW_STAGE)),0,1) \
+	  VIEW_PARASITICS=$(if $(filter final,$(VIEW_STAGE)),extracted,estimated) \
+	  $(PNR_RUN) flow/common/views.tcl 2>&1 | tee $(LOGS)/views_$(1).log
+endef
+
+$(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN).lef &: $(BUILD)/$(VIEW_STAGE).odb $(VIEW_TCL)
+	$(call view_run,slow)
+
+$(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/$(VIEW_STAGE).odb $(VIEW_TCL)
+	$(call view_run,$*)
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+# The netlist of EQUIV_STAGE, scan chains stitched, against the RTL with
+# scan_en held low and the scan outputs left out on both sides.
+EQUIV_STAGE    ?= placed
+
+.PHONY: equiv
+
+equiv: $(BUILD)/$(EQUIV_STAGE).v
+	@mkdir -p $(LOGS)
+	$(EQUIV_RUN) $< $(BUILD)/equiv 2>&1 | tee $(LOGS)/equiv.log
+
+# --------------------------------------------------------------------------
+# Picture
+# --------------------------------------------------------------------------
+
+# IMAGE_STAGE names the layout drawn (placed, cts or final), IMAGE_DEF=FILE
+# any other layout of the block.
+IMAGE_STAGE    ?= final
+IMAGE_DEF      ?= $(BUILD)/$(IMAGE_STAGE).def
+
+.PHONY: image
+
+image: $(BUILD)/$(DESIGN).png
+
+$(BUILD)/$(DESIGN).png: $(IMAGE_DEF) scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def_file=$(IMAGE_DEF) -rd png=$@ \
+	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" 2>&1 | tee $(LOGS)/image.log
+
+endif
+
+# ==========================================================================
+# Top level
+# ==========================================================================
+
+.PHONY: bumps-nhr_top ir-nhr_top
+
+bumps-nhr_top ir-nhr_top:
+	$(MAKE) --no-print-directory BLOCK=nhr_top $(@:%-nhr_top=%)
+
+ifeq ($(BLOCK),nhr_top)
+
+# The top's grid and bump plan are inputs of its floorplan.
+FLOORPLAN_TCL  += flow/nhr_top/pdn.tcl scripts/bump_plan.tcl
+
+# The partitions' views come from their own runs, before the top's stamps
+# read them.
+$(BLOCK_VIEWS):
+	$(MAKE) --no-print-directory abstract-$(word 2,$(subst /, ,$@))
+
+$(BUILD)/synth.stamp $(BUILD)/floorplan.stamp $(BUILD)/place.stamp: | $(BLOCK_VIEWS)
+
+# Sign-off's power sources are the feed points of the floorplan's bump plan.
+.PHONY: bumps ir
+
+bumps: signoff/nhr_top.bumps.toml
+
+signoff/nhr_top.bumps.toml: $(BUILD)/floorplan.odb
+	cp $(BUILD)/bumps.toml $@
+
+# Static drop from the bumps at the typical and the slow corner.
+export TYPICAL_LIBS
+
+ir: $(BUILD)/placed.odb flow/nhr_top/ir.tcl
+	@mkdir -p $(REPORTS) $(LOGS)
+	for corner in typical slow; do \
+	  IR_CORNER=$$corner STAGE_INPUT=$(BUILD)/placed.odb $(PNR_RUN) flow/nhr_top/ir.tcl \
+	    2>&1 | tee $(LOGS)/ir_$$corner.log || exit 1; \
+	done
 
 endif

@@ -25,7 +25,9 @@ source $::env(FLOW_COMMON)/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 
-# Buffer trees for scan_en, reset and other wide nets, then timing.
+# A buffer at every port, then buffer trees for scan_en, reset and other
+# wide nets, then timing.
+buffer_ports
 repair_design
 repair_timing -setup
 detailed_placement
@@ -55,5 +57,6 @@ flow::report_stage place
 # Results
 # --------------------------------------------------------------------------
 
-write_db  $::env(RESULTS_DIR)/placed.odb
-write_def $::env(RESULTS_DIR)/placed.def
+write_db      $::env(RESULTS_DIR)/placed.odb
+write_def     $::env(RESULTS_DIR)/placed.def
+write_verilog $::env(RESULTS_DIR)/placed.v

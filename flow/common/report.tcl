@@ -12,9 +12,12 @@ proc flow::report_stage {stage} {
     report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout input_pin} \
         -scene fast > $reports/${stage}_hold.rpt
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
-    set setup_wns [worst_slack -max]
-    set setup_tns [total_negative_slack -max]
-    set hold_wns  [worst_slack -min]
+    set setup_wns [worst_slack -max -scene slow]
+    set setup_tns [total_negative_slack -max -scene slow]
+    set setup_wns_fast [worst_slack -max -scene fast]
+    set hold_wns_slow  [worst_slack -min -scene slow]
+    set hold_wns  [worst_slack -min -scene fast]
+    set hold_tns  [total_negative_slack -min]
 
     # Area
     report_design_area > $reports/${stage}_area.rpt
@@ -25,6 +28,9 @@ proc flow::report_stage {stage} {
     set counts {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
+        if {[$master getType] eq "CORE_SPACER"} {
+            continue
+        }
         set area [expr {double([$master getWidth]) * [$master getHeight] / pow([$block getDbUnitsPerMicron], 2)}]
         if {[$master isBlock]} {
             set macro_area [expr {$macro_area + $area}]
@@ -48,7 +54,10 @@ proc flow::report_stage {stage} {
     puts $summary [format "%-24s %s" stage $stage]
     puts $summary [format "%-24s %.1f ps" setup_wns_slow [expr {$setup_wns}]]
     puts $summary [format "%-24s %.1f ps" setup_tns_slow [expr {$setup_tns}]]
-    puts $summary [format "%-24s %.1f ps" hold_wns [expr {$hold_wns}]]
+    puts $summary [format "%-24s %.1f ps" setup_wns_fast [expr {$setup_wns_fast}]]
+    puts $summary [format "%-24s %.1f ps" hold_wns_slow [expr {$hold_wns_slow}]]
+    puts $summary [format "%-24s %.1f ps" hold_wns_fast [expr {$hold_wns}]]
+    puts $summary [format "%-24s %.1f ps" hold_tns [expr {$hold_tns}]]
     puts $summary [format "%-24s %.1f um2" core_area $core_area]
     puts $summary [format "%-24s %.1f um2" cell_area $cell_area]
     puts $summary [format "%-24s %.1f um2" macro_area $macro_area]
@@ -64,4 +73,20 @@ proc flow::report_stage {stage} {
     set summary [open $reports/${stage}_summary.rpt]
     puts [read $summary]
     close $summary
+}
+
+# Skew and insertion delay of the clock tree at each corner.
+proc flow::report_tree {stage} {
+    set reports $::env(REPORTS_DIR)
+    set text ""
+    foreach scene {slow fast} {
+        with_output_to_variable skew_setup { report_clock_skew -setup -scenes $scene -digits 1 }
+        with_output_to_variable skew_hold  { report_clock_skew -hold -scenes $scene -digits 1 }
+        with_output_to_variable latency    { report_clock_latency -scenes $scene -digits 1 }
+        append text "==== $scene\n$skew_setup\n$skew_hold\n$latency\n"
+    }
+    set file [open $reports/${stage}_tree.rpt w]
+    puts $file $text
+    close $file
+    puts $text
 }

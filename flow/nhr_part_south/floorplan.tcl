@@ -8,16 +8,17 @@ source $::env(FLOW_COMMON)/layout.tcl
 # Outline
 # --------------------------------------------------------------------------
 
-# The height holds the west SRAM column (3 x 42 + 21.6 = 147.6 um) between
-# an input band of 50 rows (13.5 um) and an output band of 29 rows (7.92 um
-# with the rest of the row grid), 626 rows in all. The input band is that
-# deep because the 561 side pins need 54 um of the west edge at two M4
-# tracks a pin, and the edge is free only below the next-hop banks.
+# The height holds the west column, a pocket for the side pins below three
+# SRAMs (42 + 2 x 42 + 21.6 um and two gaps of 0.54 um, 148.68 um), between
+# an input band of 50 rows (13.5 um) and an output band of 25 rows (6.84 um
+# with the rest of the row grid), 626 rows in all. The pocket is 42 um deep
+# because the 561 side pins need 54 um of the west edge at two M4 tracks a
+# pin, and the edge is free only below the next-hop banks.
 #
-# The width follows from the first synthesis at 53% utilization: 2,548 um2
-# of cells and 3,896 um2 of SRAM need a core of 12,159 um2, which at
-# 169.02 um is 71.93 um or 1,332 sites.
-set core_width  71.928
+# The width follows from the first placement at 53% utilization: 3,270 um2
+# of placed cells and taps and 3,896 um2 of SRAM need a core of 13,520 um2,
+# which at 169.02 um is 80.03 um or 1,482 sites.
+set core_width  80.028
 set core_height 169.02
 
 initialize_floorplan -site asap7sc7p5t \
@@ -31,20 +32,26 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 
 # The macros' pins all lie on their left edge. The west column is mirrored
 # (MY) so that its pins face east into the logic, the east column stays R0
-# with its pins facing west. Both columns stand flush against the core edge
-# and each macro abuts the one below it, so no cell lies between a macro
-# and the edge. The narrow VNI map stands against the next-hop banks' pin
-# face instead of the edge, leaving a pocket of logic for the configuration
-# pins beside it.
+# with its pins facing west. Both columns stand flush against the core edge,
+# so no cell lies between a macro and the edge. Each macro stands two rows
+# (0.54 um) above the one below it: abutted, the router broke M4 spacing at
+# three pins near the top end of the lower macro.
+#
+# The VNI map stands in the logic, 11.3 um east of the next-hop banks' pin
+# face, with its pins facing west into the pocket below the banks that
+# takes the configuration pins. Against the banks' pin face it closed that
+# pocket to all but the input band, whose 13.5 um carry about 490
+# horizontal tracks for the 539 side nets, and global routing failed there.
 set input_band 13.5
+set macro_gap  0.54
 set row_1      $input_band
 set row_2      [expr {$row_1 + 42.0}]
-set row_3      [expr {$row_2 + 42.0}]
-set row_4      [expr {$row_3 + 42.0}]
+set row_3      [expr {$row_2 + 42.0 + $macro_gap}]
+set row_4      [expr {$row_3 + 42.0 + $macro_gap}]
 set pin_face   16.72
 
 place_macro -macro_name [flow::find_sram fakeram7_256x34 *u_vni*] \
-    -location [list [expr {$pin_face - 8.93}] $row_1] -orientation MY
+    -location [list [expr {$pin_face + 11.3}] $row_1] -orientation R0
 place_macro -macro_name [flow::find_sram fakeram_256x64 *u_next_hop0*] \
     -location [list 0 $row_2] -orientation MY
 place_macro -macro_name [flow::find_sram fakeram_256x64 *u_next_hop1*] \
@@ -55,9 +62,9 @@ place_macro -macro_name [flow::find_sram fakeram7_128x64 *u_rewrite*] \
 place_macro -macro_name [flow::find_sram fakeram_256x64 *u_endpoint*] \
     -location [list [expr {$core_width - 16.72}] $row_1] -orientation R0
 place_macro -macro_name [flow::find_sram fakeram7_256x32 *u_group*] \
-    -location [list [expr {$core_width - 8.36}] $row_2] -orientation R0
+    -location [list [expr {$core_width - 8.36}] [expr {$row_2 + $macro_gap}]] -orientation R0
 place_macro -macro_name [flow::find_sram fakeram_256x64 *u_member*] \
-    -location [list [expr {$core_width - 16.72}] $row_3] -orientation R0
+    -location [list [expr {$core_width - 16.72}] [expr {$row_3 + $macro_gap}]] -orientation R0
 
 # --------------------------------------------------------------------------
 # Taps

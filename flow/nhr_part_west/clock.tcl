@@ -1,8 +1,16 @@
 # ==========================================================================
 # clock.tcl : nhr_part_west clock tree settings
 # ==========================================================================
-# Read by the clock tree stage, which follows placement. It will hold the
-# tree's buffer cells and skew bound, the wire rule of the trunk, and the
-# step that takes the SRAM clock pins off the macro tree and hangs them on
-# the register tree. The flow does not reach that stage yet, so no stage
-# reads this file.
+
+# --------------------------------------------------------------------------
+# Tree
+# --------------------------------------------------------------------------
+
+# LVT buffers keep the insertion delay, and with it the spread between the
+# corners, short.
+set clock_root      BUFx12f_ASAP7_75t_L
+set clock_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_skew      30
+set clock_ndr       root_only
+set sram_clock_pin  clk
+

@@ -25,7 +25,8 @@ VERILOG_FILES  ?= rtl/nhr_pkg.sv \
                   rtl/nhr_pipe.sv \
                   rtl/nhr_part_west.sv
 SDC_FLOW        = sdc/nhr_part_flow.sdc
-SDC_SOURCED     = sdc/nhr_part_func.sdc
+SDC_SOURCED     = sdc/nhr_part_func.sdc sdc/nhr_part_timing.sdc
+SDC_VIEWS       = sdc/nhr_part_timing.sdc
 
 # --------------------------------------------------------------------------
 # Libraries
@@ -49,3 +50,11 @@ SYNTH_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQx4* DFFASRHQNx1*
 # --------------------------------------------------------------------------
 
 DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1*
+
+# --------------------------------------------------------------------------
+# Equivalence
+# --------------------------------------------------------------------------
+
+CLOCK_PORTS     = clk
+SCAN_ENABLE     = scan_en
+SCAN_OUTPUTS    = scan_out

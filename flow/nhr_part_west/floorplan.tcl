@@ -10,10 +10,11 @@ source $::env(FLOW_COMMON)/layout.tcl
 
 # The width is the depth of the south partition (169.02 um, 3,130 sites),
 # so that both arms of the L are equally deep. The height follows from the
-# first synthesis at 53% utilization: 2,548 um2 of cells and 3,896 um2 of
-# SRAM need 12,159 um2, which at 169.02 um is 266 rows (71.82 um).
+# first placement at 53% utilization: 3,284 um2 of placed cells and taps and
+# 3,896 um2 of SRAM need 13,547 um2, which at 169.02 um is 297 rows
+# (80.19 um).
 set core_width  169.02
-set core_height 71.82
+set core_height 80.19
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area  [list 0 0 $core_width $core_height] \
@@ -24,14 +25,14 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # SRAM row
 # --------------------------------------------------------------------------
 
-# The 42 um macros fit only as one row through the middle, 55 rows up, in
+# The 42 um macros fit only as one row through the middle, 71 rows up, in
 # walk order from the descriptor edge. All stay R0 with their pins on the
 # west face, and each has the gap west of it for its pin mux and the logic
 # that reads it: 10.8 um before the VNI map (input band included), then 6,
 # 5, 8, 7, 9 (the ECMP multiply) and 8 um. The 14.3 um east of the MAC
 # rewrite table hold the output registers. The SRAMs take 100.89 um of the
 # width, the gaps 68.13 um.
-set row_bottom 14.85
+set row_bottom 19.17
 set x 10.8
 
 foreach {master pattern gap} {

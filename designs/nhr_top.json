@@ -70,7 +70,7 @@
       "+test=reset",
       "+test=trst",
       "+test=bist",
-      "+test=bist_fault +sram_fault=g_south[3].u_part.u_pipe.u_table_walk.u_group"
+      "+test=bist_fault +sram_fault=g_south[3]:u_group"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,15 +29,36 @@ module fakeram7_256x32 (
   // Fault injection
   // ---------------------------------------------------------------------------
 
-  // A bench names memories by a part of their instance path in +sram_fault,
-  // and each named memory then reads data bit 0 as 1 at every address.
-  function automatic bit path_contains(string text, string part);
-    if (part.len() == 0 || part.len() > text.len())
+  // A bench names memories in +sram_fault by parts of their instance path,
+  // separated by ':' and found in that order, because netlists rename the
+  // levels between a partition and its SRAMs. Each named memory then reads
+  // data bit 0 as 1 at every address.
+  function automatic bit path_contains(string text, string pattern);
+    int position;
+    int piece_start;
+    position    = 0;
+    piece_start = 0;
+    if (pattern.len() == 0)
       return 1'b0;
-    for (int start = 0; start + part.len() <= text.len(); start++)
-      if (text.substr(start, start + part.len() - 1) == part)
-        return 1'b1;
-    return 1'b0;
+    for (int index = 0; index <= pattern.len(); index++) begin
+      if (index == pattern.len() || pattern[index] == ":") begin
+        string piece;
+        bit    found;
+        piece = pattern.substr(piece_start, index - 1);
+        found = 1'b0;
+        for (int start = position; start + piece.len() <= text.len(); start++) begin
+          if (text.substr(start, start + piece.len() - 1) == piece) begin
+            position = start + piece.len();
+            found    = 1'b1;
+            break;
+          end
+        end
+        if (!found)
+          return 1'b0;
+        piece_start = index + 1;
+      end
+    end
+    return 1'b1;
   endfunction
 
   initial begin

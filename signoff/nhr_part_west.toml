@@ -93,3 +93,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ==========================================================================
+# Structure
+# ==========================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[329]", "desc_data[330]", "desc_data[331]", "desc_data[332]", "desc_data[333]"]
+reason = "reserved descriptor bits, which the interface specification says are ignored"

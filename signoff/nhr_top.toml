@@ -2,7 +2,7 @@
 # nhr_top.toml : sign-off configuration of the top level
 # ==========================================================================
 
-include = "signoff/nhr_top.limits.toml"
+include = ["signoff/nhr_top.limits.toml", "signoff/nhr_top.bumps.toml"]
 design  = "designs/nhr_top.json"
 
 [files]

@@ -14,9 +14,31 @@ if {$scan_enable eq "NULL"} {
     flow::fail "port scan_en has no net"
 }
 
+# A block may keep flops out of its chains (scan_exempt, instance patterns,
+# in its setup.tcl): they stay plain flops.
+if {![info exists scan_exempt]} {
+    set scan_exempt {}
+}
+proc flow::scan_exempt {name patterns} {
+    foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 set swapped 0
+set exempt  {}
 foreach inst [$block getInsts] {
     set master_name [[$inst getMaster] getName]
+    if {![string match DFF* $master_name]} {
+        continue
+    }
+    if {[flow::scan_exempt [$inst getName] $scan_exempt]} {
+        lappend exempt [$inst getName]
+        continue
+    }
     if {![regexp {^DFF([HL])QN(x[0-9]+)_ASAP7_75t_(\w+)$} $master_name -> edge size vt]} {
         continue
     }
@@ -53,12 +75,15 @@ global_connect
 
 set plain 0
 foreach inst [$block getInsts] {
-    if {[regexp {^DFF} [[$inst getMaster] getName]]} {
+    if {[regexp {^DFF} [[$inst getMaster] getName]] && [$inst getName] ni $exempt} {
         puts "FLOW-FAIL: [$inst getName] ([[$inst getMaster] getName]) has no scan twin"
         incr plain
     }
 }
 if {$plain} {
     exit 1
+}
+if {[llength $exempt]} {
+    puts "flow: [llength $exempt] flops stay out of the chains: [join $exempt {, }]"
 }
 puts "flow: $swapped flops swapped to scan flops"

@@ -1,0 +1,295 @@
+..
+   ===========================================================================
+   floorplan.rst : nhr_top outline, partitions, pins and power grid
+   ===========================================================================
+
+=====================================
+Bremen-NHR top floorplan
+=====================================
+
+1 Outline
+=========
+
+The top is an L with its long arm along the south edge and its short arm
+along the west edge, wrapped around the packet editor to the north-east.
+Descriptors enter both arms on their outer edges and headers leave on
+their inner edges, so every arm has the same cross-section: a 12 um bus
+strip on the outer edge, one row of partitions, and a 4 um margin on the
+inner edge. The elbow is the square at the south-west corner where the
+two arms meet, and it holds the configuration decoder, the template
+master, the reply gather, the test access port and the reset stages.
+
+The layout script derives the outline from the partition abstracts, so it
+follows the partitions' own floorplans. With partitions of W x H um
+(south) and H x W' um (west), five south and three west partitions and
+12 um channels, the figures are derived as in the following table. The
+values are those of the last placement, with a south partition of
+80.028 x 169.02 um and a west partition of 169.02 x 80.19 um.
+
++---------------------------+----------------------------------------+-------------+
+| Item                      | Derivation                             | Value (um)  |
++===========================+========================================+=============+
+| Arm depth, elbow side     | 12 + H + 4                             | 185.020     |
++---------------------------+----------------------------------------+-------------+
+| First partition origin    | elbow + 12, down to the 0.048 grid     | 196.992     |
++---------------------------+----------------------------------------+-------------+
+| Partition pitch           | W + 12 (south), W' + 12 (west)         | 92.028,     |
+|                           |                                        | 92.190      |
++---------------------------+----------------------------------------+-------------+
+| Die width                 | origin of pipe 4 + W + 4               | 649.132     |
++---------------------------+----------------------------------------+-------------+
+| Die height                | origin of pipe 7 + W' + 4              | 465.550     |
++---------------------------+----------------------------------------+-------------+
+| Far end of the long arm   | die width - elbow                      | 464.112     |
++---------------------------+----------------------------------------+-------------+
+| Die area                  | L polygon                              | 172,006 um2 |
++---------------------------+----------------------------------------+-------------+
+
+The die and the core are the same six-vertex polygon, the core snapped to
+the 0.054 um site and 0.27 um row grid. The notch is left out of the die
+itself rather than covered by blockages, so the inner edges are true die
+edges for the header pins.
+
+2 Partition placement
+=====================
+
+The partition of pipe p is found as the block instance that receives
+``desc_valid[p]``. Pipes 0 to 4 stand in the south arm and pipes 5 to 7 in
+the west arm, each arm in pipe order from the elbow. Partition origins lie
+on the 48 nm pitch of M4 and M5, so their pins land on the top's tracks,
+which puts the first channel at 11.972 um and the others at about 12 um.
+
+The orientation is read from the abstract. A south partition is mirrored
+in y if its descriptor pins are not on its south half, and in x if its
+configuration pins are not on its west half; a west partition likewise
+with the axes exchanged. Both abstracts currently need R0.
+
+3 Strips, channels and pin windows
+==================================
+
+Standard cells of the top stand in the elbow, in the channels, in the
+parts of the strips between the descriptor pin rows and in the inner
+margins. Every port has a buffer, and the descriptor and header wires run
+from the partition pins toward the die edge on the partition pin's layer
+through these buffers. The pin windows keep the wires straight. A window
+spans a partition's pin row, widened by 1 um along the edge, and has
+neither rows nor M5 straps or stacked vias of the grid.
+
+The windows are given in the following table, by their depth from the
+die edge. The input buffers stand in a band of six rows of the strip, and
+the output buffers in the rows of the inner margin, both within 1.5 um of
+their ports.
+
++---------------------------+---------------------------+---------------------------+
+| Pins                      | Window                    | Buffer rows               |
++===========================+===========================+===========================+
+| Descriptors, long arm     | 0 to 0.54 um (pin stubs)  | 0.54 to 2.16 um           |
+| (M5)                      | and 2.16 um to the        |                           |
+|                           | partition                 |                           |
++---------------------------+---------------------------+---------------------------+
+| Descriptors, short arm    | 2.16 um to the partition  | 0 to 2.16 um              |
+| (M4)                      |                           |                           |
++---------------------------+---------------------------+---------------------------+
+| Headers, long arm (M5)    | 0 to 0.54 um (pin stubs)  | 0.54 um to the            |
+|                           | and the partition's 1 um  | partition's 1 um halo     |
+|                           | halo                      |                           |
++---------------------------+---------------------------+---------------------------+
+| Headers, short arm (M4)   | none                      | 0 um to the partition's   |
+|                           |                           | 1 um halo                 |
++---------------------------+---------------------------+---------------------------+
+
+On the long arm the pins are on M5, so the pin stubs and the partition's
+halo are kept clear of M5 straps. On the short arm the pins are on M4,
+which the M5 straps do not block. The grid's M5 obstructions stop half a
+row short of each window, so the rails along a window's edge still meet
+M5 straps. Rows keep a 1 um halo from the partitions, and every row
+segment ends in a tap cell, which covers the short rows of the channels
+and of the short arm's bands.
+
+The signals of the top use M2 to M7. Only M7 crosses a partition, since
+the partitions block M1 to M6.
+
+4 Pins
+======
+
+The pin assignment is given in the following table. Chain c of pipe p is
+``scan_in[4p+c]`` and ``scan_out[4p+c]``, and the top's own chains are
+bits 32 and 33.
+
++---------------------------------------------+---------------------------+-------+
+| Ports                                       | Edge                      | Layer |
++=============================================+===========================+=======+
+| ``desc_valid[p]``, ``desc_data`` of pipe p, | south edge, straight      | M5    |
+| p = 0 to 4                                  | below the partition pin   |       |
++---------------------------------------------+---------------------------+-------+
+| ``desc_valid[p]``, ``desc_data`` of pipe p, | west edge, straight west  | M4    |
+| p = 5 to 7                                  | of the partition pin      |       |
++---------------------------------------------+---------------------------+-------+
+| ``hdr_valid[p]``, ``hdr_data`` of pipe p,   | inner edge of the long    | M5    |
+| p = 0 to 4                                  | arm, above the pin        |       |
++---------------------------------------------+---------------------------+-------+
+| ``hdr_valid[p]``, ``hdr_data`` of pipe p,   | inner edge of the short   | M4    |
+| p = 5 to 7                                  | arm, east of the pin      |       |
++---------------------------------------------+---------------------------+-------+
+| ``scan_in``, ``scan_out`` of pipe p,        | south edge, in the        | M5    |
+| p = 0 to 4                                  | channel on the elbow side |       |
+|                                             | of the partition          |       |
++---------------------------------------------+---------------------------+-------+
+| ``scan_in``, ``scan_out`` of pipe p,        | west edge, in the channel | M4    |
+| p = 5 to 7                                  | on the elbow side of the  |       |
+|                                             | partition                 |       |
++---------------------------------------------+---------------------------+-------+
+| ``clk``, ``rst_n``, ``scan_en``,            | elbow, south edge         | M5    |
+| ``scan_mode``, top chains 32 and 33         |                           |       |
++---------------------------------------------+---------------------------+-------+
+| ``tck``, ``tms``, ``tdi``, ``tdo``,         | elbow, west edge          | M4    |
+| ``trst_n``                                  |                           |       |
++---------------------------------------------+---------------------------+-------+
+
+Descriptor and header pins are 0.24 um stubs inside the die edge on the
+partition pin's track, straight in front of the partition pin. The other pins are placed by the pin placer within
+their edge segments. A pipe's scan pins sit next to the corner of its
+partition that holds the partition's own scan pins, so its chains do not
+cross the arm.
+
+5 Scan
+======
+
+Every flop of the top on ``clk`` becomes its scan twin after the
+floorplan and is stitched by location into chains 32 and 33 after the
+first placement, 997 flops each. The 77 registers on ``tck``, those of the
+test access port and the synchronizer of the BIST done bits, stay out of
+the chains, so that the chains shift on ``clk`` alone. Seventeen of them
+reset on ``trst_n`` asynchronously, for which the kit has no scan flop.
+The port is tested through its own pins.
+
+6 Power grid and bumps
+======================
+
+Power enters from the package's checkerboard of VDD and VSS bumps at a
+50 um pitch, the first bump centre 25 um in from the lower-left corner, VDD
+where the column and row numbers add up to an even number. Each bump lands
+on a 16 um square pad on M9. A bump is kept where its whole pad lies
+inside the L, which gives 36 VDD and 36 VSS bumps.
+
+The grid layers are given in the following table. Pitches are those of one
+rail, the other rail's strap standing half a pitch away.
+
++-------+-------------+-----------+------------------------------------------+
+| Layer | Width (um)  | Pitch (um)| Use                                      |
++=======+=============+===========+==========================================+
+| M1,M2 | 0.018       | 0.54      | rails of the top's cells                 |
++-------+-------------+-----------+------------------------------------------+
+| M5    | 0.12        | 5.4       | straps over the top's cells              |
++-------+-------------+-----------+------------------------------------------+
+| M6    | 0.288       | 5.4       | straps over the top's cells              |
++-------+-------------+-----------+------------------------------------------+
+| M7    | 0.544       | 5.4       | everywhere, to the partitions' M6 pins   |
++-------+-------------+-----------+------------------------------------------+
+| M8    | 1.5         | 5         | everywhere, VDD at y = 3.75 mod 5        |
++-------+-------------+-----------+------------------------------------------+
+| M9    | 1.5         | 5         | everywhere, VDD at x = 3.75 mod 5        |
++-------+-------------+-----------+------------------------------------------+
+
+The M8 and M9 pitch is a tenth of the bump pitch, with VDD straps a
+quarter pitch before the bump centres and VSS straps a quarter pitch after
+them, so every pad covers three M9 straps of its own rail. Straps of
+1.5 um leave the 1 um that the spacing rule asks between straps of 1 um
+and more. The vias use cut pitches of 0.078 um (M6 to M8) and 0.114 um
+(M8 to M9), which keep them inside the V6 to V8 spacing rules. M8 and M9
+are given 10.0 ohm/um at their 0.04 um minimum width, which is M7's
+0.401 ohm a square, because the platform leaves them without resistance.
+
+The bump plan script reads the die outline from the floorplan and writes
+the bump list (``bumps.csv``), the list for the grid (``bumps.tcl``) and
+the feed points in the form of sign-off's ``[power]`` sources
+(``bumps.toml``). Each M9 strap of a bump's rail whose centre lies under
+the pad is fed at the pad's centre row and 5.33 um above and below it,
+which gives 324 feed points on each rail. The floorplan step runs the
+script before the grid, and fails if a feed point lies on no M9 strap of
+its rail. ``make bumps-nhr_top`` copies the feed points to the sign-off
+configuration.
+
+7 Static drop
+=============
+
+The static drop target of the top is 1.8% of the supply, from the bumps
+to the partition pins. ``make ir-nhr_top`` estimates it on the placed
+layout at the typical corner (0.70 V), which sign-off uses, and at the
+slow corner (0.63 V), with a source at every feed point. The power is an
+estimate, made up as in the following table, and the same figure serves
+both corners.
+
++------------------------------------------------+------------+
+| Item                                           | mW         |
++================================================+============+
+| 6 SRAMs of 256 words at 2.0 mW, each partition | 12.0       |
++------------------------------------------------+------------+
+| 1 SRAM of 128 x 64 at 1.2 mW, each partition   | 1.2        |
++------------------------------------------------+------------+
+| Logic of each partition                        | 30.5       |
++------------------------------------------------+------------+
+| Each partition                                 | 43.7       |
++------------------------------------------------+------------+
+| Eight partitions                               | 349.6      |
++------------------------------------------------+------------+
+| Top cells at an activity of 0.2                | about 5    |
++------------------------------------------------+------------+
+| Total                                          | about 355  |
++------------------------------------------------+------------+
+
+The partition logic figure is the plan's first estimate less the SRAM
+figures, and is replaced by the partitions' own power once their layouts
+exist.
+
+With straps of 1.6 um at a 10 um pitch the drop was worst at the far end
+of the short arm, at pipe 7's partition. The last bump row ends 33 um
+short of that end, so the current of the end partition spreads from one
+side only through M8 and M9, which then covered 16% of the area for each
+rail. The drop fell by a fifth when the straps were widened to 2 um,
+and the grid now has twice the metal of the first one. The figures on the
+placed layout are given in the following table.
+
++-------------------------------+--------------+--------------+--------------+--------------+
+| Grid                          | VDD, typical | VSS, typical | VDD, slow    | VSS, slow    |
++===============================+==============+==============+==============+==============+
+| M8, M9 1.6 um at 10 um        | 1.54%        | 1.74%        | 1.91%        | 2.14%        |
++-------------------------------+--------------+--------------+--------------+--------------+
+| M8, M9 1.5 um at 5 um         | 1.04%        | 1.07%        | 1.28%        | 1.31%        |
++-------------------------------+--------------+--------------+--------------+--------------+
+
+With the present grid the worst node of both rails is still at pipe 7's
+partition, 7.5 mV below the supply at the typical corner.
+
+8 Results
+=========
+
+The top was placed with the south partition's views from its placed
+layout and a west stand-in written the same way from the west
+partition's placed layout. The figures are given in the following table.
+They rest on views without a clock tree and are estimates.
+
++--------------------------------------------+------------------------------+
+| Figure                                     | Value                        |
++============================================+==============================+
+| Top cells after synthesis                  | 4,170 (2,071 registers)      |
++--------------------------------------------+------------------------------+
+| Port buffers                               | 2,730 inputs, 4,395 outputs  |
++--------------------------------------------+------------------------------+
+| Setup WNS, slow corner, after placement    | +58.2 ps (TNS 0)             |
++--------------------------------------------+------------------------------+
+| Hold WNS, fast corner, after placement     | +5.7 ps, ideal clocks        |
++--------------------------------------------+------------------------------+
+| Utilization of the core                    | 36.7%                        |
++--------------------------------------------+------------------------------+
+| Global routing of the placed layout        | 7.7% of the tracks, none     |
+|                                            | beyond the physical capacity |
++--------------------------------------------+------------------------------+
+
+The worst placed paths run from the command register at the elbow to the
+far partitions of both arms, through about ten repeaters. While the scan
+pins of all pipes stood at the elbow, the scan ports of pipe 7 were the
+worst paths, at +30.2 ps. The most crowded place of the global routing
+lies where the channel between pipes 0 and 1 meets the strip, next to
+pipe 1's side pins, at 120% of what detailed routing can fill. Over 0.1%
+of the die is above 100%.

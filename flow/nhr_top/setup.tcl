@@ -1,0 +1,64 @@
+# ==========================================================================
+# setup.tcl : nhr_top layout settings
+# ==========================================================================
+
+# --------------------------------------------------------------------------
+# Cells
+# --------------------------------------------------------------------------
+
+set_dont_use $::env(DONT_USE)
+
+# --------------------------------------------------------------------------
+# Power-only layers
+# --------------------------------------------------------------------------
+
+# The platform gives M8 and M9 no resistance, which stops the drop
+# analysis. Sign-off takes them at M7's 0.401 ohm a square, which at their
+# 0.04 um minimum width is 10.0 ohm/um.
+set_layer_rc -layer M8 -resistance 1.0025e-2 -capacitance 1.4e-1
+set_layer_rc -layer M9 -resistance 1.0025e-2 -capacitance 1.4e-1
+
+# --------------------------------------------------------------------------
+# Routing
+# --------------------------------------------------------------------------
+
+# Signals up to M7, which alone crosses the partitions; M8 and M9 carry
+# the supply only.
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set route_adjustment 0.25
+
+# --------------------------------------------------------------------------
+# Placement
+# --------------------------------------------------------------------------
+
+# Most of the core is strip and channel around fixed blocks, so a low
+# density lets the bus registers spread along the strips.
+set place_density 0.60
+
+# --------------------------------------------------------------------------
+# Timing repair
+# --------------------------------------------------------------------------
+
+set setup_margin 0
+set hold_margin  10
+
+# --------------------------------------------------------------------------
+# Scan
+# --------------------------------------------------------------------------
+
+# The top's own chains are scan_in and scan_out 32 and 33; the lower bits
+# belong to the partitions.
+set scan_chains {32 33}
+
+# The registers on tck, those of the test access port and the synchronizer
+# of the BIST done bits, stay out of the chains, which shift on clk alone.
+# Most of the port's registers reset on trst_n asynchronously and have no
+# scan twin, and the port is tested through its own pins.
+set scan_exempt {u_tap.* u_bist_ctrl.u_done_sync.*}
+
+# --------------------------------------------------------------------------
+# Fill
+# --------------------------------------------------------------------------
+
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,30 @@
+..
+   ===========================================================================
+   runs.rst : table of implementation runs
+   ===========================================================================
+
+=====================
+Bremen-NHR run table
+=====================
+
+Each run that decided something is listed in the following table, with the
+commit of the sources it ran on. WNS and TNS are setup at the slow corner,
+hold is the worst hold slack over both corners, overflow is what global
+routing left before detailed routing, DRC is the router's violation count,
+and area is the core with its utilization. A dash means that the run did not
+reach the stage that gives the figure. Each run has a short record beside
+this file.
+
+==== ============== ======== ================= ========= ======== ========= ========= ===== =========================
+Run  Level          Commit   Stage reached     WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2), utilization
+==== ============== ======== ================= ========= ======== ========= ========= ===== =========================
+r01  all levels     347a2a5  synthesis         -51.6     -217.9   --        --        --    6,444 cells and SRAMs
+r02  nhr_part_south 773fd71  placement         +72.0     0        -9.8      --        --    12,157, 58.9%
+r03  nhr_part_west  773fd71  placement         +44.3     0        -10.0     --        --    12,140, 59.1%
+r04  nhr_top        347a2a5  placement         -82.9     -714     --        --        --    174,756, stand-in blocks
+r05  nhr_part_south a4613cb  global route      +40.9     0        --        failed    --    13,526, 53.0%
+r06  nhr_part_south a4613cb  detailed route    +25.2     0        +9.1      103       0     13,526, 55.3%
+r07  nhr_part_west  a4613cb  detailed route    +31.0     0        +9.3      75        0     13,554, 55.5%
+r08  nhr_part_south a4613cb  sign-off, whole   +25.5     0        +9.5      --        0     13,526, sign-off FAIL
+r09  nhr_top        16c8d4d  placement         +58.2     0        +5.7      --        --    172,007, 36.7%
+==== ============== ======== ================= ========= ======== ========= ========= ===== =========================

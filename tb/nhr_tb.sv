@@ -626,8 +626,11 @@ module nhr_tb;
 
   task automatic test_config();
     int_queue_t addresses;
+    int_queue_t others = '{TBL_GROUP, TBL_ENDPOINT, TBL_VNI, TBL_NEXTHOP1, TBL_REWRITE,
+                           TBL_COUNTER, TBL_NEXTHOP0, TBL_GROUP};
     int         target;
     int         addr;
+    int         previous;
     start_core();
     configure_baseline(4, -1);
 
@@ -661,6 +664,15 @@ module nhr_tb;
       write_entry(code, 4'b1000, addr, stimulus.table_data(code, 1));
       read_entry(code, 4'(random.range(0, PIPES - 1)), addr);
       write_entry(code, 4'b1000, addr, stimulus.table_data(code, 1));
+    end
+
+    // Member reads straight after a read of another table in the same pipe
+    for (int p = 0; p < PIPES; p++) begin
+      previous = others[p % others.size()];
+      addr     = random.range(0, 255);
+      write_entry(TBL_MEMBER, 4'(p), addr, stimulus.table_data(TBL_MEMBER, 1));
+      read_entry(previous, 4'(p), stimulus.chain_address(previous));
+      read_entry(TBL_MEMBER, 4'(p), addr);
     end
     traffic(64, ALL_PIPES);
   endtask
@@ -882,6 +894,54 @@ module nhr_tb;
     traffic(CFG_SPACING - 1, ALL_PIPES);
     for (int p = 0; p < PIPES; p++)
       read_entry(TBL_COUNTER, 4'(p), 0);
+    traffic(16, ALL_PIPES);
+    ecmp_carries();
+  endtask
+
+  // Hash bit 0 moves the member only through a carry out of the low 16 bits of
+  // hash x count. So the flows have even hashes whose product with 255 ends at
+  // 65534 (the first) or above 65407 (the rest), which carry once that bit is
+  // forced high in the partial product of count bit 1 and up (bit 7 and up).
+  task automatic ecmp_carries();
+    bit [31:0]  group = {1'b1, 15'h0, 8'd255, 8'd0};
+    desc_t      flows [$];
+    desc_t      flow;
+    bit [31:0]  hash;
+    bit [31:0]  product;
+    int         lowest;
+    int         member;
+
+    // Flows found with the model's hash
+    while (flows.size() < PIPES) begin
+      lowest = (flows.size() == 0) ? 65534 : 65408;
+      do begin
+        flow    = stimulus.random_lookup();
+        hash    = nhr_model::flow_hash(flow);
+        product = hash[15:0] * group[15:8];
+      end while (hash[0] || int'(product[15:0]) < lowest);
+      flows.push_back(flow);
+      $display("INFO carry flow %0d hash %08h low product %0d", flows.size() - 1, hash,
+               product[15:0]);
+    end
+
+    // Rewrites 1 and 2 on either side of each carry
+    foreach (flows[i]) begin
+      member = nhr_model::member_address(nhr_model::flow_hash(flows[i]), group);
+      write_entry(TBL_MEMBER, 4'b1000, member,
+                  stimulus.with_noise(TBL_MEMBER, {1'b1, 7'd1, 56'(random.next64())}));
+      write_entry(TBL_MEMBER, 4'b1000, (member + 1) % 256,
+                  stimulus.with_noise(TBL_MEMBER, {1'b1, 7'd2, 56'(random.next64())}));
+    end
+
+    // Every flow down every pipe, through next hop 13 to group 10
+    for (int slot = 0; slot < PIPES; slot++) begin
+      stimulus.lookups(ALL_PIPES);
+      for (int p = 0; p < PIPES; p++) begin
+        stimulus.data[p] = flows[(slot + p) % PIPES];
+        steer(p, 1, 13, random.range(46, 9216));
+      end
+      cycle();
+    end
     traffic(16, ALL_PIPES);
   endtask
 

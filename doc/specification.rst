@@ -407,6 +407,24 @@ uncertainty, about 445 ps, for the wire across the 12 um strip and the
 register's setup. An output has about 538 ps for the clock to output of the
 partition's output register and the 2 um to the top's pin.
 
+Each partition is timed alone against budgets derived from these. The
+descriptor inputs get 500 ps of input delay, the top's 470 ps plus 30 ps for
+the port buffer and the wire across the strip. The header outputs get 400
+ps, the top's 377 ps plus 23 ps for the inner margin's buffer. Configuration,
+BIST, reset and scan ports run register to register through the top, and
+their period is split 70/30, so each side of the partition edge sees 660 ps
+of external delay. In shift every port has 2.5 ns. The partition budgets are
+given in the following table.
+
+==============================  ==========  ===========
+Ports                           Input (ps)  Output (ps)
+==============================  ==========  ===========
+``desc_valid``, ``desc_data``   500         --
+``hdr_valid``, ``hdr_data``     --          400
+all others, func and mbist      660         660
+all, shift                      2,500       2,500
+==============================  ==========  ===========
+
 8.6 Clocking
 ------------
 

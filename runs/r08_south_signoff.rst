@@ -57,15 +57,18 @@ being redesigned. The record check needs ``runs/signoff.csv``, which is
 written with ``--record`` once the figures are stable.
 
 The mutant survivors are listed in the following table with the reason
-each one survives.
+each one survives. After the bench gained a directed ECMP case, a second
+mutant run on the same draw caught 28 of 30 and 16 of 20.
 
 ======  ==========================================================  ===========================================
 Mutant  Change                                                      Reason, or the test that follows
 ======  ==========================================================  ===========================================
 5       VNI SRAM scan-bypass register bit stuck at 0                observable only through the scan chains
 13      MAC rewrite scan-bypass register bit inverted               observable only through the scan chains
-6       hash bit 0 stuck at 1 in the ECMP partial products          directed ECMP case added to the bench
-97      member-table read capture decoded as the group table        member read after another read added
+6       hash bit 0 stuck at 1 in the ECMP partial products          caught after the directed ECMP case was added
+97      read capture also loads on reads of tables 6 to 8           every read of tables 0 to 5 captures again
+                                                                    before its reply, and commands are 8 slots
+                                                                    apart, so no output sees it
 107     chip enable of an idle SRAM stuck at 1                      changes power only
 108     rewrite SRAM chip enable stuck at 1                         changes power only
 109     ``cfg_rsp_valid`` inverted                                  read data are 0 unless valid, so the top's

@@ -431,7 +431,8 @@ The spacing is counted from the last *issued* packet: a packet sampled at
 edge t is refused when an issued packet was sampled at an edge t' with
 t - t' < 8. A refused or invalid packet does not restart the count. With
 packets at edges 0, 7 and 14, the first is issued, the second refused and
-the third issued. Template commands ignore the pipe field.
+the third issued. Template commands ignore the pipe field, so a template
+read with pipe bit 3 set is answered with 0xC0.
 
 8.2 Effect and order
 --------------------
@@ -453,6 +454,10 @@ A valid descriptor on pipe 1 or higher in the slot of an issued command
 still gives one header word, with status 0x8B, and adds one to that pipe's
 counter. The command is carried out in that pipe as in every other.
 Slots of refused or invalid packets are ordinary slots on the other pipes.
+
+Every valid descriptor in such a slot is counted, whatever its kind, even
+when its status is 0x8C. A counter read includes a descriptor that arrived in
+the read's own slot on the pipe that it reads.
 
 8.4 Reply
 ---------
@@ -517,7 +522,9 @@ way completes.
 ---------------------
 
 The test access port follows IEEE 1149.1, with a 4-bit instruction
-register that captures 0b0001. The instructions are given in the following
+register that captures 0b0001 and holds BYPASS after a test reset. ``tdo``
+is 0 outside the Shift-IR and Shift-DR states, since the port has no output
+enable. The instructions are given in the following
 table. Every other code selects BYPASS.
 
 +--------+--------------+--------+---------------------------------------------+
@@ -551,9 +558,20 @@ r0), with all-zero and all-one words. When it ends, done is set, fail is
 set if any read differed, and mem gives the lowest table code of a failing
 SRAM. The pipe then runs the clear pass of section 9.1 and becomes ready
 256 cycles later. Descriptors are dropped from the start of BIST until
-then. done, fail and mem hold until the next start or ``rst_n``. A
-``rst_n`` during a run stops it, and the clear pass follows the reset as
-usual.
+then. done, fail and mem hold until the next start or ``rst_n``, and a
+start clears them. A rise of the start bit while BIST runs is ignored. A
+rise during the clear pass starts BIST, and the clear pass runs again after
+it. A ``rst_n`` during a run stops it, and the clear pass follows the reset
+as usual.
+
+10.3 Scan mode
+--------------
+
+With ``scan_mode`` at 1 the clock gates are open and each SRAM's read data
+come from a register that samples the SRAM's write-data pins, so no unknown
+SRAM output reaches a scan flop. Lookups and configuration are not defined
+in this mode. A ``rst_n`` after scan test restores normal operation, and
+the clear pass rewrites the tables.
 
 11 Partition ports
 ==================

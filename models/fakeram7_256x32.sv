@@ -31,34 +31,42 @@ module fakeram7_256x32 (
 
   // A bench names memories in +sram_fault by parts of their instance path,
   // separated by ':' and found in that order, because netlists rename the
-  // levels between a partition and its SRAMs. Each named memory then reads
+  // levels between a partition and its SRAMs. Alternatives are separated by
+  // '|', and an empty part matches nothing. Each named memory then reads
   // data bit 0 as 1 at every address.
   function automatic bit path_contains(string text, string pattern);
     int position;
     int piece_start;
+    bit matched;
     position    = 0;
     piece_start = 0;
-    if (pattern.len() == 0)
-      return 1'b0;
+    matched     = 1'b1;
     for (int index = 0; index <= pattern.len(); index++) begin
-      if (index == pattern.len() || pattern[index] == ":") begin
+      if (index == pattern.len() || pattern[index] == ":" || pattern[index] == "|") begin
         string piece;
-        bit    found;
         piece = pattern.substr(piece_start, index - 1);
-        found = 1'b0;
-        for (int start = position; start + piece.len() <= text.len(); start++) begin
-          if (text.substr(start, start + piece.len() - 1) == piece) begin
-            position = start + piece.len();
-            found    = 1'b1;
-            break;
+        if (piece.len() == 0)
+          matched = 1'b0;
+        if (matched) begin
+          matched = 1'b0;
+          for (int start = position; start + piece.len() <= text.len(); start++) begin
+            if (text.substr(start, start + piece.len() - 1) == piece) begin
+              position = start + piece.len();
+              matched  = 1'b1;
+              break;
+            end
           end
         end
-        if (!found)
-          return 1'b0;
+        if (index == pattern.len() || pattern[index] == "|") begin
+          if (matched)
+            return 1'b1;
+          position = 0;
+          matched  = 1'b1;
+        end
         piece_start = index + 1;
       end
     end
-    return 1'b1;
+    return 1'b0;
   endfunction
 
   initial begin

@@ -1127,27 +1127,50 @@ module nhr_tb;
     return 0;
   endfunction
 
-  // Marks the memories whose instance path holds pattern, by the top's instance names
+  function automatic string pipe_name(int pipe);
+    if (pipe < nhr_pkg::SOUTH_PIPES)
+      return $sformatf("g_south[%0d]", pipe);
+    return $sformatf("g_west[%0d]", pipe);
+  endfunction
+
+  // Marks the memory that each '|' alternative of pattern names, by the top's instance names
   function automatic void mark_faults(string pattern);
     string memories [TABLES] = '{"u_vni", "u_next_hop0", "u_next_hop1", "u_endpoint",
                                  "u_group", "u_member", "u_rewrite"};
-    bit    pipe_named = 0;
-    bit    memory_named = 0;
-    for (int p = 0; p < PIPES; p++)
-      if (contains(pattern, $sformatf("g_south[%0d]", p)) ||
-          contains(pattern, $sformatf("g_west[%0d]", p)))
-        pipe_named = 1;
-    foreach (memories[code])
-      if (contains(pattern, memories[code]))
-        memory_named = 1;
-    for (int p = 0; p < PIPES; p++)
-      foreach (memories[code])
-        if ((!pipe_named || contains(pattern, $sformatf("g_south[%0d]", p)) ||
-             contains(pattern, $sformatf("g_west[%0d]", p))) &&
-            (!memory_named || contains(pattern, memories[code]))) begin
-          model.set_fault(p, code);
-          $display("INFO fault in pipe %0d table %0d", p, code);
+    int    from = 0;
+    for (int index = 0; index <= pattern.len(); index++)
+      if (index == pattern.len() || pattern[index] == "|") begin
+        string alternative;
+        int    pipe;
+        int    memory;
+        int    pipes_named;
+        int    memories_named;
+        alternative    = pattern.substr(from, index - 1);
+        pipes_named    = 0;
+        memories_named = 0;
+        for (int p = 0; p < PIPES; p++)
+          if (contains(alternative, pipe_name(p))) begin
+            pipe = p;
+            pipes_named++;
+          end
+        foreach (memories[code])
+          if (contains(alternative, memories[code])) begin
+            memory = code;
+            memories_named++;
+          end
+
+        // One memory per alternative, so that the expected failing code is exact
+        if (pipes_named == 1 && memories_named == 1) begin
+          model.set_fault(pipe, memory);
+          $display("INFO fault in pipe %0d table %0d", pipe, memory);
         end
+        else begin
+          errors++;
+          $display("sram_fault alternative '%s' names %0d pipes and %0d tables", alternative,
+                   pipes_named, memories_named);
+        end
+        from = index + 1;
+      end
   endfunction
 
   task automatic test_bist(bit with_fault);

@@ -31,6 +31,13 @@ SIM            := poppy
 SIM_RUN         = $(SIM) sim
 SIM_VERSION    := $(shell $(SIM) --version 2>&1 | head -1)
 
+# Netlists run from X on the kit's cell models, without their timing.
+SIM_NETLIST_RUN = $(SIM) sim -nospecify --timescale 1ns/1ps
+
+# Reset check: cell models without their timing, and a time unit for the SRAM
+# models, which set none
+XCHECK_OPTIONS  = --top nhr_xcheck_tb --seed 1 --threads $(THREADS) -nospecify --timescale 1ns/1ps
+
 LEC            := eqcheck
 LEC_RUN         = $(LEC) --config
 LEC_VERSION    := $(shell $(LEC) --version 2>&1 | head -1)

@@ -30,6 +30,28 @@ ci:
 ci-flow:
 	$(MAKE) --no-print-directory BLOCK=$(MAIN_BLOCK) place check-floorplan
 
+# Every level from its sources to GDS, each judged by one whole sign-off
+# run of its own, partitions first, and each partition's scan shift
+# simulation. Every level runs even where one before it failed; the target
+# fails at the end if any did. SIGNOFF_TOP names the targets that build,
+# sign off and check the top level once its flow reaches GDS.
+PARTITIONS     := nhr_part_south nhr_part_west
+SIGNOFF_TOP    ?=
+
+.PHONY: signoff
+
+signoff:
+	status=0; \
+	for block in $(PARTITIONS); do \
+	  $(MAKE) --no-print-directory BLOCK=$$block final abstract || { status=1; continue; }; \
+	  signoff run signoff/$$block.toml -j $(THREADS) --out build/signoff/$$block || status=1; \
+	  $(MAKE) --no-print-directory BLOCK=$$block scan-sim || status=1; \
+	done; \
+	for target in $(SIGNOFF_TOP); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
+
 synth-%:
 	$(MAKE) --no-print-directory BLOCK=$* synth
 
@@ -48,6 +70,9 @@ cts-%:
 route-%:
 	$(MAKE) --no-print-directory BLOCK=$* route
 
+eco-%:
+	$(MAKE) --no-print-directory BLOCK=$* eco
+
 final-%:
 	$(MAKE) --no-print-directory BLOCK=$* final
 
@@ -59,6 +84,12 @@ equiv-%:
 
 image-%:
 	$(MAKE) --no-print-directory BLOCK=$* image
+
+scan-sim-%:
+	$(MAKE) --no-print-directory BLOCK=$* scan-sim
+
+ir-estimate-%:
+	$(MAKE) --no-print-directory BLOCK=$* ir-estimate
 
 clean-%:
 	rm -rf build/$*
@@ -140,6 +171,7 @@ FLOORPLAN_TCL  := $(SETUP_TCL) flow/common/floorplan.tcl flow/common/layout.tcl 
 PLACE_TCL      := $(SETUP_TCL) flow/common/place.tcl flow/common/scan_stitch.tcl flow/common/report.tcl
 CTS_TCL        := $(SETUP_TCL) flow/common/cts.tcl flow/common/report.tcl flow/$(BLOCK)/clock.tcl
 ROUTE_TCL      := $(SETUP_TCL) flow/common/route.tcl flow/common/report.tcl
+ECO_TCL        := $(SETUP_TCL) flow/common/eco.tcl flow/common/report.tcl flow/$(BLOCK)/eco.tcl
 
 $(BUILD)/synth.stamp: FORCE
 	$(call stamp,$(VERILOG_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(BLOCK_SLOW_LIBS), \
@@ -161,17 +193,22 @@ $(BUILD)/route.stamp: $(BUILD)/cts.odb FORCE
 	$(call stamp,$(BUILD)/cts.odb $(SDC_FILES) $(ROUTE_TCL) $(BLOCK_VIEWS), \
 	  DESIGN $(KIT_VARS) PNR_VERSION THREADS)
 
+$(BUILD)/eco.stamp: $(BUILD)/routed.odb FORCE
+	$(call stamp,$(BUILD)/routed.odb $(SDC_FILES) $(ECO_TCL) $(BLOCK_VIEWS), \
+	  DESIGN $(KIT_VARS) PNR_VERSION THREADS)
+
 # --------------------------------------------------------------------------
 # Stages
 # --------------------------------------------------------------------------
 
-.PHONY: synth floorplan place cts route final check-floorplan
+.PHONY: synth floorplan place cts route eco final check-floorplan
 
 synth: $(BUILD)/synth.v
 floorplan: $(BUILD)/floorplan.odb
 place: $(BUILD)/placed.odb
 cts: $(BUILD)/cts.odb
-route: $(BUILD)/final.odb
+route: $(BUILD)/routed.odb
+eco: $(BUILD)/final.odb
 final: $(BUILD)/final.def $(BUILD)/final.gds
 
 $(BUILD)/synth.v: $(BUILD)/synth.stamp
@@ -190,9 +227,14 @@ $(BUILD)/cts.odb $(BUILD)/cts.def $(BUILD)/cts.v &: $(BUILD)/cts.stamp
 	@mkdir -p $(REPORTS) $(LOGS)
 	STAGE_INPUT=$(BUILD)/placed.odb $(PNR_RUN) flow/common/cts.tcl 2>&1 | tee $(LOGS)/cts.log
 
-$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/route.stamp
+$(BUILD)/routed.odb $(BUILD)/routed.def $(BUILD)/routed.v &: $(BUILD)/route.stamp
 	@mkdir -p $(REPORTS) $(LOGS)
 	STAGE_INPUT=$(BUILD)/cts.odb $(PNR_RUN) flow/common/route.tcl 2>&1 | tee $(LOGS)/route.log
+
+# The change stage mends what routing left and writes the final database.
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(BUILD)/eco.stamp
+	@mkdir -p $(REPORTS) $(LOGS)
+	STAGE_INPUT=$(BUILD)/routed.odb $(PNR_RUN) flow/common/eco.tcl 2>&1 | tee $(LOGS)/eco.log
 
 # The SRAMs have no layout in the kit and stay empty in the GDS.
 CELL_GDS       := $(foreach vt,$(VT),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -274,15 +316,53 @@ $(BUILD)/$(DESIGN).png: $(IMAGE_DEF) scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(IMAGE_DEF) -rd png=$@ \
 	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" 2>&1 | tee $(LOGS)/image.log
 
+# --------------------------------------------------------------------------
+# Scan shift simulation
+# --------------------------------------------------------------------------
+
+# Traces every chain of the netlist of SCAN_STAGE, or of SCAN_NETLIST=FILE,
+# and shifts a pattern through each with scan_en and scan_mode at 1.
+SCAN_STAGE     ?= final
+SCAN_NETLIST   ?= $(BUILD)/$(SCAN_STAGE).v
+SCAN_DIR       := $(BUILD)/scan
+CELL_MODELS    := $(PLATFORM_DIR)/verilog/stdcell
+SRAM_MODELS    := $(foreach sram,$(SRAMS),models/$(sram).sv)
+
+.PHONY: scan-sim
+
+scan-sim: $(SCAN_NETLIST) scripts/scan_shift.py
+	@mkdir -p $(SCAN_DIR) $(LOGS)
+	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --top $(DESIGN) --cell-models $(CELL_MODELS) \
+	  --macro-models $(SRAM_MODELS) --out $(SCAN_DIR) 2>&1 | tee $(LOGS)/scan_sim.log
+	cd $(SCAN_DIR) && $(SIM_NETLIST_RUN) -f files.f --top nhr_scan_tb 2>&1 | tee -a $(abspath $(LOGS))/scan_sim.log
+
+# --------------------------------------------------------------------------
+# Drop estimate
+# --------------------------------------------------------------------------
+
+# Static drop of the grid at IR_STAGE (placed, cts or final), fed at the M6
+# pins. IR_POWER=FILE takes instance powers from a power run's table.
+IR_STAGE       ?= cts
+IR_POWER       ?=
+
+.PHONY: ir-estimate
+
+ir-estimate: $(BUILD)/$(IR_STAGE).odb flow/common/ir.tcl
+	@mkdir -p $(REPORTS) $(LOGS)
+	IR_STAGE=$(IR_STAGE) IR_POWER=$(IR_POWER) TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+	  STAGE_INPUT=$(BUILD)/$(IR_STAGE).odb $(PNR_RUN) flow/common/ir.tcl 2>&1 | tee $(LOGS)/ir_$(IR_STAGE).log
+
 endif
 
 # ==========================================================================
 # Top level
 # ==========================================================================
 
-.PHONY: bumps-nhr_top ir-nhr_top
+TOP_TARGETS    := bumps ir channels slvt utilization ir-sum flat-timing
 
-bumps-nhr_top ir-nhr_top:
+.PHONY: $(TOP_TARGETS:%=%-nhr_top)
+
+$(TOP_TARGETS:%=%-nhr_top):
 	$(MAKE) --no-print-directory BLOCK=nhr_top $(@:%-nhr_top=%)
 
 ifeq ($(BLOCK),nhr_top)
@@ -305,6 +385,14 @@ bumps: signoff/nhr_top.bumps.toml
 signoff/nhr_top.bumps.toml: $(BUILD)/floorplan.odb
 	cp $(BUILD)/bumps.toml $@
 
+# The typical corner reads the partitions' typical views.
+TYPICAL_LIBS   := $(call cell_libs,TT) $(BLOCK_TYPICAL_LIBS)
+
+# The partitions' own layouts fill their instances in the top's GDS.
+CELL_GDS       += $(BLOCK_GDS)
+
+$(BUILD)/final.gds: $(BLOCK_GDS)
+
 # Static drop from the bumps at the typical and the slow corner.
 export TYPICAL_LIBS
 
@@ -315,4 +403,89 @@ ir: $(BUILD)/placed.odb flow/nhr_top/ir.tcl
 	    2>&1 | tee $(LOGS)/ir_$$corner.log || exit 1; \
 	done
 
+# --------------------------------------------------------------------------
+# Targets across the levels
+# --------------------------------------------------------------------------
+
+# CHECK_STAGE names the layouts read (placed or final). Each check fails on
+# an input that does not exist yet.
+CHECK_STAGE    ?= final
+SIGNOFF_OUT    ?= build/signoff
+ALL_VT_LEFS    := $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PART_SRAM_LEFS := $(foreach sram,$(PART_SRAMS),$(LEF_DIR)/$(sram).lef)
+PART_SRAM_LIBS := $(foreach sram,$(PART_SRAMS),$(LIB_DIR)/$(sram).lib)
+
+.PHONY: channels slvt utilization ir-sum flat-timing
+
+channels:
+	@mkdir -p $(LOGS)
+	python3 scripts/check_channels.py --def $(BUILD)/$(CHECK_STAGE).def --lef $(BLOCK_LEFS) \
+	  2>&1 | tee $(LOGS)/channels.log
+
+slvt:
+	@mkdir -p $(LOGS)
+	python3 scripts/check_slvt.py --lef $(ALL_VT_LEFS) \
+	  --level $(DESIGN)=$(BUILD)/$(CHECK_STAGE).def $(foreach b,$(BLOCKS),$(b)=build/$(b)/$(CHECK_STAGE).def) \
+	  2>&1 | tee $(LOGS)/slvt.log
+
+utilization:
+	@mkdir -p $(LOGS)
+	python3 scripts/check_utilization.py --lef $(TECH_LEF) $(ALL_VT_LEFS) $(PART_SRAM_LEFS) \
+	  --layout $(foreach b,$(BLOCKS),$(b):placed=build/$(b)/placed.def $(b):final=build/$(b)/final.def) \
+	  2>&1 | tee $(LOGS)/utilization.log
+
+# The drops come from the ir check of each level's own sign-off run.
+ir-sum:
+	@mkdir -p $(LOGS)
+	python3 scripts/check_ir_sum.py --top $(SIGNOFF_OUT)/$(DESIGN)/report.json \
+	  --partition $(foreach b,$(BLOCKS),$(b)=$(SIGNOFF_OUT)/$(b)/report.json) \
+	  2>&1 | tee $(LOGS)/ir_sum.log
+
+# The routed netlists of all levels and their extracted parasitics, one
+# session for each mode and corner. The standalone timer runs it: the
+# router's read_spef -path found no instance in a linked hierarchy.
+FLAT           := $(BUILD)/flat
+FLAT_TIMER     := sta -no_init -no_splash -threads $(THREADS) -exit
+FLAT_MODES     := func shift mbist
+FLAT_LIBS_slow := $(call cell_libs,SS) $(PART_SRAM_LIBS)
+FLAT_LIBS_fast := $(call cell_libs,FF) $(PART_SRAM_LIBS)
+
+flat-timing:
+	@mkdir -p $(FLAT) $(LOGS)
+	@rm -f $(FLAT)/*.txt
+	for mode in $(FLAT_MODES); do \
+	  for corner in slow fast; do \
+	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=sdc/$(DESIGN)_$$mode.sdc \
+	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
+	    FLAT_NETLISTS="$(BUILD)/final.v $(foreach b,$(BLOCKS),build/$(b)/final.v)" \
+	    FLAT_SPEFS="$(BUILD)/final.spef $(foreach b,$(BLOCKS),$(b) build/$(b)/final.spef)" \
+	    FLAT_SUMMARY=$(FLAT)/$${mode}_$$corner.txt \
+	    $(FLAT_TIMER) scripts/flat_timing.tcl 2>&1 | tee $(LOGS)/flat_$${mode}_$$corner.log; \
+	  done; \
+	done
+	@echo "mode   corner   setup WNS  worst hold (ps)"
+	@cat $(FLAT)/*.txt
+	@test $$(ls $(FLAT)/*.txt | wc -l) -eq 6 || { echo "FAIL: a mode or corner did not finish"; exit 1; }
+	@awk '$$3 < 0 || $$4 < 0 { bad = 1 } END { if (bad) { print "FAIL: negative slack across the levels"; exit 1 } \
+	  print "PASS: no setup or hold miss across the levels" }' $(FLAT)/*.txt
+
 endif
+
+# ==========================================================================
+# Four-state reset check
+# ==========================================================================
+
+# The design description's RTL, the SRAM models and the kit's sequential cells,
+# which hold the clock gate
+XCHECK_FILES    = $(wildcard models/*.sv) \
+                  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v \
+                  $(shell python3 -c 'import json; print(*json.load(open("designs/nhr_top.json"))["files"])') \
+                  tb/nhr_ref_model.sv tb/nhr_xcheck_tb.sv
+
+XCHECK_OUT     ?= build/xcheck
+
+.PHONY: xcheck
+
+xcheck:
+	@mkdir -p $(XCHECK_OUT)
+	$(SIM_RUN) $(XCHECK_OPTIONS) $(XCHECK_FILES) 2>&1 | tee $(XCHECK_OUT)/xcheck.log

@@ -151,3 +151,25 @@ proc flow::check_supplies {args} {
     }
     puts "flow: every supply pin connected, supply grids whole"
 }
+
+# --------------------------------------------------------------------------
+# Router markers
+# --------------------------------------------------------------------------
+
+# The global router lists every gcell edge above its adjusted capacity in
+# its congestion report, and the detailed router every rule it breaks in
+# its DRC report. The caller deletes the report before the step, so a
+# report that is missing afterwards was not written for a clean route.
+# The detailed router starts only from a global route with no overflow.
+proc flow::check_markers {report step} {
+    set markers 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set markers [regexp -all -line {^violation type:} [read $handle]]
+        close $handle
+    }
+    if {$markers} {
+        flow::fail "$step leaves $markers markers, see $report"
+    }
+    puts "flow: $step leaves no markers"
+}

@@ -15,7 +15,12 @@ estimate_parasitics -placement
 # The tree builder puts the SRAMs on a tree of their own, which reaches them
 # far ahead of the registers and costs hold buffers on every SRAM input.
 # Their clock pins leave the clock net here and join the register tree
-# after it is built.
+# after it is built. Hardened blocks whose masters a block names in
+# tree_sink_masters (its clock.tcl) stay on the net, so that the tree is
+# balanced against the clock latency of their timing views.
+if {![info exists tree_sink_masters]} {
+    set tree_sink_masters {}
+}
 set block [ord::get_db_block]
 set sram_clock_pins {}
 set register_clock_pins {}
@@ -25,6 +30,9 @@ foreach inst [$block getInsts] {
         lappend register_clock_pins [list $iterm [[$iterm getNet] getName]]
     }
     if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    if {[[$inst getMaster] getName] in $tree_sink_masters} {
         continue
     }
     set iterm [$inst findITerm $sram_clock_pin]

@@ -139,3 +139,33 @@ proc flow::port_names {args} {
     }
     return $names
 }
+
+# Caps placement density in a band in front of each SRAM's pin face, which
+# the macros' LEF puts on their left edge: west of an R0 or MX macro, east
+# of an MY or R180 one. The band starts beyond the row halo.
+proc flow::cap_pin_faces {halo depth density} {
+    set core [[ord::get_db_block] getCoreArea]
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+        set x_min [expr {double([$box xMin]) / $dbu}]
+        set x_max [expr {double([$box xMax]) / $dbu}]
+        set y_min [expr {double([$box yMin]) / $dbu}]
+        set y_max [expr {double([$box yMax]) / $dbu}]
+        if {[$inst getOrient] in {R0 MX}} {
+            set from [expr {$x_min - $halo - $depth}]
+            set to   [expr {$x_min - $halo}]
+        } else {
+            set from [expr {$x_max + $halo}]
+            set to   [expr {$x_max + $halo + $depth}]
+        }
+        set from [expr {max($from, double([$core xMin]) / $dbu)}]
+        set to   [expr {min($to, double([$core xMax]) / $dbu)}]
+        if {$to > $from} {
+            create_blockage -region [list $from $y_min $to $y_max] -max_density $density
+        }
+    }
+}

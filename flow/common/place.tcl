@@ -25,6 +25,14 @@ source $::env(FLOW_COMMON)/scan_stitch.tcl
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
 
+# Partial blockages from the floorplan steer only the global placer. The
+# legality check counts the fixed taps under them as faults, so they go.
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+
 # A buffer at every port, then buffer trees for scan_en, reset and other
 # wide nets, then timing.
 buffer_ports

@@ -13,31 +13,57 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Global route
 # --------------------------------------------------------------------------
 
-set_global_routing_layer_adjustment $signal_layers $route_adjustment
-global_route -congestion_report_file $::env(REPORTS_DIR)/route_congestion.rpt -verbose
+# A single share holds back that much of every signal layer, pairs of layer
+# and share set each layer on its own.
+if {[llength $route_adjustment] == 1} {
+    set_global_routing_layer_adjustment $signal_layers $route_adjustment
+} else {
+    foreach {layer share} $route_adjustment {
+        set_global_routing_layer_adjustment $layer $share
+    }
+}
+set congestion $::env(REPORTS_DIR)/route_congestion.rpt
+file delete $congestion
+global_route -congestion_report_file $congestion -verbose
+flow::check_markers $congestion "global route"
 estimate_parasitics -global_routing
 
 # --------------------------------------------------------------------------
 # Repair on global routes
 # --------------------------------------------------------------------------
 
-repair_design
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental
+# A block may leave out the design repair here (repair_on_routes 0 in its
+# setup.tcl), where the repair's buffers against switching neighbours on
+# every net into or over its hardened blocks crowd it out.
+if {![info exists repair_on_routes]} {
+    set repair_on_routes 1
+}
+if {$repair_on_routes} {
+    repair_design
+    global_route -start_incremental
+    detailed_placement
+    file delete $congestion
+    global_route -end_incremental
+    flow::check_markers $congestion "design repair"
+}
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
+file delete $congestion
 global_route -end_incremental
+flow::check_markers $congestion "timing repair"
 
 # --------------------------------------------------------------------------
 # Detailed route
 # --------------------------------------------------------------------------
 
-detailed_route -output_drc $::env(REPORTS_DIR)/route_drc.rpt -verbose 1
+set violations $::env(REPORTS_DIR)/route_drc.rpt
+file delete $violations
+detailed_route -output_drc $violations -verbose 1
+flow::check_markers $violations "detailed route"
 
 # --------------------------------------------------------------------------
 # Fill
@@ -62,17 +88,17 @@ flow::check_supplies
 # --------------------------------------------------------------------------
 
 # Written ahead of extraction, which drops the router's patches.
-write_db      $::env(RESULTS_DIR)/final.odb
-write_def     $::env(RESULTS_DIR)/final.def
-write_verilog $::env(RESULTS_DIR)/final.v
+write_db      $::env(RESULTS_DIR)/routed.odb
+write_def     $::env(RESULTS_DIR)/routed.def
+write_verilog $::env(RESULTS_DIR)/routed.v
 
 # --------------------------------------------------------------------------
 # Reports on extracted wires
 # --------------------------------------------------------------------------
 
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(RESULTS_DIR)/final.spef
-read_spef  $::env(RESULTS_DIR)/final.spef
+write_spef $::env(RESULTS_DIR)/routed.spef
+read_spef  $::env(RESULTS_DIR)/routed.spef
 source $::env(FLOW_COMMON)/report.tcl
 flow::report_stage route
 flow::report_tree route

@@ -1,6 +1,6 @@
 # ==========================================================================
-# eco.tcl : nhr_part_south engineering change steps
+# eco.tcl : nhr_part_south changes to the routed database
 # ==========================================================================
-# Read after routing by the change stage. It will hold the block's changes
-# to the routed database, each a plain sequence of commands with its reason.
-# The flow does not reach routing yet, so no stage reads this file.
+
+# The change stage sources this file before it mends the hold slack that
+# routing left. The block has no change of its own.

@@ -37,11 +37,14 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # (0.54 um) above the one below it: abutted, the router broke M4 spacing at
 # three pins near the top end of the lower macro.
 #
-# The VNI map stands in the logic, 11.3 um east of the next-hop banks' pin
+# The VNI map stands in the logic, 14 um east of the next-hop banks' pin
 # face, with its pins facing west into the pocket below the banks that
 # takes the configuration pins. Against the banks' pin face it closed that
 # pocket to all but the input band, whose 13.5 um carry about 490
 # horizontal tracks for the 539 side nets, and global routing failed there.
+# The reply registers sit in the pocket beside their ports and feed the
+# output band through the mouth above it; at 11.3 um that mouth overflowed
+# on M3 and M5.
 set input_band 13.5
 set macro_gap  0.54
 set row_1      $input_band
@@ -49,9 +52,11 @@ set row_2      [expr {$row_1 + 42.0}]
 set row_3      [expr {$row_2 + 42.0 + $macro_gap}]
 set row_4      [expr {$row_3 + 42.0 + $macro_gap}]
 set pin_face   16.72
+set mouth      14.0
+set vni_x      [expr {$pin_face + $mouth}]
 
 place_macro -macro_name [flow::find_sram fakeram7_256x34 *u_vni*] \
-    -location [list [expr {$pin_face + 11.3}] $row_1] -orientation R0
+    -location [list $vni_x $row_1] -orientation R0
 place_macro -macro_name [flow::find_sram fakeram_256x64 *u_next_hop0*] \
     -location [list 0 $row_2] -orientation MY
 place_macro -macro_name [flow::find_sram fakeram_256x64 *u_next_hop1*] \
@@ -65,6 +70,28 @@ place_macro -macro_name [flow::find_sram fakeram7_256x32 *u_group*] \
     -location [list [expr {$core_width - 8.36}] [expr {$row_2 + $macro_gap}]] -orientation R0
 place_macro -macro_name [flow::find_sram fakeram_256x64 *u_member*] \
     -location [list [expr {$core_width - 16.72}] [expr {$row_3 + $macro_gap}]] -orientation R0
+
+# The 0.53 um slit between the two next-hop banks leads nowhere, yet the
+# global router counted its M2 tracks and overfilled them at the banks'
+# pin face. A blockage on M2 takes the slit out of routing and keeps the
+# gap that the M4 pins need.
+set block      [ord::get_db_block]
+set lower_bank [[$block findInst [flow::find_sram fakeram_256x64 *u_next_hop0*]] getBBox]
+set upper_bank [[$block findInst [flow::find_sram fakeram_256x64 *u_next_hop1*]] getBBox]
+odb::dbObstruction_create $block [[ord::get_db_tech] findLayer M2] \
+    [$lower_bank xMin] [$lower_bank yMax] [$lower_bank xMax] [$upper_bank yMin]
+
+# --------------------------------------------------------------------------
+# Channel mouths
+# --------------------------------------------------------------------------
+
+# Traffic between the pocket and the core passes the VNI map's south-west
+# corner in the input band and the mouth between the next-hop banks' pin
+# face and the VNI map's top. Global routing overflowed at both, so the
+# placer fills them to 40 % at most.
+create_blockage -region [list [expr {$vni_x - 6.0}] 0.0 [expr {$vni_x + 2.0}] $input_band] -max_density 40
+create_blockage -region [list $pin_face [expr {$row_2 - 6.0}] $vni_x [expr {$row_2 + 3.0}]] \
+    -max_density 40
 
 # --------------------------------------------------------------------------
 # Taps
@@ -81,7 +108,8 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
 
 # The first M5 strap pair stands 2.2 um in from the west edge, outside the
 # 2 um deep window of the M4 side pins.
-set m5_offset 2.2
+set m5_offset       2.2
+set rail_end_straps all
 source $::env(FLOW_COMMON)/pdn.tcl
 
 # --------------------------------------------------------------------------

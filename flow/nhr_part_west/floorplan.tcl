@@ -25,15 +25,17 @@ source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 # SRAM row
 # --------------------------------------------------------------------------
 
-# The 42 um macros fit only as one row through the middle, 71 rows up, in
-# walk order from the descriptor edge. All stay R0 with their pins on the
-# west face, and each has the gap west of it for its pin mux and the logic
-# that reads it: 10.8 um before the VNI map (input band included), then 6,
-# 5, 8, 7, 9 (the ECMP multiply) and 8 um. The 14.3 um east of the MAC
-# rewrite table hold the output registers. The SRAMs take 100.89 um of the
-# width, the gaps 68.13 um.
-set row_bottom 19.17
+# The 42 um macros fit only as one row through the middle, in walk order
+# from the descriptor edge. The row stands at 19.2 um, on the M4 track
+# grid that place_macro snaps the macros to, just above row 71 (19.17 um).
+# All stay R0 with their pins on the west face, and each has the gap west
+# of it for its pin mux and the logic that reads it: 10.8 um before the
+# VNI map (input band included), then 6, 5, 8, 7, 9 (the ECMP multiply)
+# and 8 um. The 14.3 um east of the MAC rewrite table hold the output
+# registers. The SRAMs take 100.89 um of the width, the gaps 68.13 um.
+set row_bottom 19.2
 set x 10.8
+set mouths {}
 
 foreach {master pattern gap} {
     fakeram7_256x34 *u_vni*       6.0
@@ -47,8 +49,29 @@ foreach {master pattern gap} {
     set sram [flow::find_sram $master $pattern]
     place_macro -macro_name $sram -location [list $x $row_bottom] -orientation R0
     set width [expr {double([[[[ord::get_db_block] findInst $sram] getMaster] getWidth]) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+    if {$gap > 0} {
+        lappend mouths [list [expr {$x + $width}] [expr {$x + $width + $gap}]]
+    }
     set x [expr {$x + $width + $gap}]
 }
+
+# --------------------------------------------------------------------------
+# Gap mouths
+# --------------------------------------------------------------------------
+
+# Traffic between the input band and each gap's pin mux passes the gap's
+# foot, where global routing overflowed, so the placer fills the foot to
+# 40 % at most, as in the south partition.
+foreach mouth $mouths {
+    lassign $mouth left right
+    create_blockage -region [list $left [expr {$row_bottom - 6.0}] $right [expr {$row_bottom + 3.0}]] \
+        -max_density 40
+}
+
+# Hold repair puts up to five buffers on each SRAM input, right at the pin
+# face, and the last global-route overflow sat there after that repair. The
+# placer leaves room for them in a 3 um band beyond the row halo.
+flow::cap_pin_faces 2.0 3.0 50
 
 # --------------------------------------------------------------------------
 # Taps
@@ -65,7 +88,8 @@ tapcell -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
 
 # With the first M5 strap pair 2.2 um in, the last ends 4.5 um short of the
 # east edge: both M4 pin windows, 2 um deep, stay clear.
-set m5_offset 2.2
+set m5_offset       2.2
+set rail_end_straps needed
 source $::env(FLOW_COMMON)/pdn.tcl
 
 # --------------------------------------------------------------------------

@@ -15,7 +15,15 @@ set_dont_use $::env(DONT_USE)
 # Signals up to M5; M6 carries the supply straps and pins only.
 set signal_layers    M2-M5
 set clock_layers     M4-M5
-set route_adjustment 0.25
+
+# Share of each layer that the global router holds back. On the last clean
+# layouts the detailed router filled up to 85% of the M2 tracks and 83 to
+# 96% of those on M3 to M5 within a 2.16 um tile, and it closed layouts to
+# no violation that the global router had counted 75 to 103 tracks over,
+# so the stock 25% kept back tracks that it uses. M2 keeps the most for the
+# cells' pin access. M4 keeps none, because its tracks beside the M5 strap
+# columns, whose via stacks take M4 at every rail, are the scarcest.
+set route_adjustment {M2 0.10 M3 0.05 M4 0.00 M5 0.05}
 
 # --------------------------------------------------------------------------
 # Placement
@@ -38,3 +46,16 @@ set hold_margin  10
 
 # Gaps between LVT cells take LVT fillers, so that the implant stays whole.
 set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# --------------------------------------------------------------------------
+# Power
+# --------------------------------------------------------------------------
+
+# SRAM power at one read every cycle, in mW on top of Liberty's, for the
+# drop estimate.
+set sram_read_mw {
+    fakeram_256x64   2.0
+    fakeram7_256x34  2.0
+    fakeram7_256x32  2.0
+    fakeram7_128x64  1.2
+}

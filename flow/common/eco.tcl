@@ -1,0 +1,104 @@
+# ==========================================================================
+# eco.tcl : change stage on the routed database
+# ==========================================================================
+
+set ::clock_tree_built 1
+source $::env(FLOW_COMMON)/setup.tcl
+set_propagated_clock [all_clocks]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# --------------------------------------------------------------------------
+# Parasitics of the routed wires
+# --------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+set spef $::env(RESULTS_DIR)/eco_start.spef
+write_spef $spef
+read_spef -corner slow $spef
+read_spef -corner fast $spef
+
+# --------------------------------------------------------------------------
+# Changes
+# --------------------------------------------------------------------------
+
+# The block's own changes come first, each with its reason in its eco.tcl.
+source $::env(BLOCK_DIR)/eco.tcl
+
+# A hold miss left after routing is mended on the extracted wires, up to the
+# block's margin. Only new and resized cells may move, and only the nets
+# whose pins changed or moved are routed again.
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+if {[worst_slack -min -scene slow] < 0 || [worst_slack -min -scene fast] < 0} {
+    remove_fillers
+    global_route -start_incremental
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [$inst getLocation] [[$inst getMaster] getName]]
+        if {![dict exists $before $name] || [dict get $before $name] ne $now} {
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                    dict set touched [$net getName] $net
+                }
+            }
+        }
+    }
+    foreach net [dict values $touched] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "flow: [dict size $touched] nets routed again after the hold change"
+
+    set congestion $::env(REPORTS_DIR)/eco_congestion.rpt
+    file delete $congestion
+    global_route -end_incremental -congestion_report_file $congestion
+    flow::check_markers $congestion "change global route"
+
+    set violations $::env(REPORTS_DIR)/eco_drc.rpt
+    file delete $violations
+    detailed_route -output_drc $violations -verbose 1
+    flow::check_markers $violations "change detailed route"
+
+    filler_placement $fill_cells
+    global_connect
+    check_placement
+}
+
+# --------------------------------------------------------------------------
+# Checks and results
+# --------------------------------------------------------------------------
+
+flow::check_constrained
+flow::check_macros
+flow::check_supplies
+
+write_db      $::env(RESULTS_DIR)/final.odb
+write_def     $::env(RESULTS_DIR)/final.def
+write_verilog $::env(RESULTS_DIR)/final.v
+
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(RESULTS_DIR)/final.spef
+read_spef  $::env(RESULTS_DIR)/final.spef
+source $::env(FLOW_COMMON)/report.tcl
+flow::report_stage eco

@@ -33,16 +33,16 @@ values are those of the last placement, with a south partition of
 +---------------------------+----------------------------------------+-------------+
 | First partition origin    | elbow + 12, down to the 0.048 grid     | 196.992     |
 +---------------------------+----------------------------------------+-------------+
-| Partition pitch           | W + 12 (south), W' + 12 (west)         | 92.028,     |
-|                           |                                        | 92.190      |
+| Partition pitch           | end of the partition before + 12, down | 92.016 to   |
+|                           | to the 0.048 grid                      | 92.208      |
 +---------------------------+----------------------------------------+-------------+
-| Die width                 | origin of pipe 4 + W + 4               | 649.132     |
+| Die width                 | origin of pipe 4 + W + 4               | 649.084     |
 +---------------------------+----------------------------------------+-------------+
-| Die height                | origin of pipe 7 + W' + 4              | 465.550     |
+| Die height                | origin of pipe 7 + W' + 4              | 465.502     |
 +---------------------------+----------------------------------------+-------------+
-| Far end of the long arm   | die width - elbow                      | 464.112     |
+| Far end of the long arm   | die width - elbow                      | 464.064     |
 +---------------------------+----------------------------------------+-------------+
-| Die area                  | L polygon                              | 172,006 um2 |
+| Die area                  | L polygon                              | 171,988 um2 |
 +---------------------------+----------------------------------------+-------------+
 
 The die and the core are the same six-vertex polygon, the core snapped to
@@ -56,8 +56,11 @@ edges for the header pins.
 The partition of pipe p is found as the block instance that receives
 ``desc_valid[p]``. Pipes 0 to 4 stand in the south arm and pipes 5 to 7 in
 the west arm, each arm in pipe order from the elbow. Partition origins lie
-on the 48 nm pitch of M4 and M5, so their pins land on the top's tracks,
-which puts the first channel at 11.972 um and the others at about 12 um.
+on the 48 nm pitch of M4 and M5, so their pins land on the top's tracks.
+Each origin is snapped down from the end of the partition before it (the
+elbow for the first), so that no channel is wider than 12 um. The channels
+are 11.970 to 11.988 um wide. When every origin was snapped on its own
+from the ideal pitch, two channels came out at 12.036 and 12.018 um.
 
 The orientation is read from the abstract. A south partition is mirrored
 in y if its descriptor pins are not on its south half, and in x if its
@@ -109,6 +112,13 @@ and of the short arm's bands.
 The signals of the top use M2 to M7. Only M7 crosses a partition, since
 the partitions block M1 to M6.
 
+The global placer may fill the channels above the strips to 25% at most.
+Without that limit the reply gather and the command bus repeaters piled
+up in the channel beside each partition's side pins, where the routes into
+those pins then overflowed. The limit is a partial blockage over each
+channel, which the placement step removes after global placement, so
+later repairs may still use the channels.
+
 4 Pins
 ======
 
@@ -147,7 +157,12 @@ bits 32 and 33.
 +---------------------------------------------+---------------------------+-------+
 
 Descriptor and header pins are 0.24 um stubs inside the die edge on the
-partition pin's track, straight in front of the partition pin. The other pins are placed by the pin placer within
+partition pin's track, straight in front of the partition pin. The header
+pins stand 0.096 um inside the inner edges, because the router takes the
+notch as an obstruction, and each of the 4,360 header pins broke an
+end-of-line and a short rule against it while they touched the edge. At
+0.048 um each still broke the 0.072 um spacing of wide metal. The
+other pins are placed by the pin placer within
 their edge segments. A pipe's scan pins sit next to the corner of its
 partition that holds the partition's own scan pins, so its chains do not
 cross the arm.
@@ -157,13 +172,54 @@ cross the arm.
 
 Every flop of the top on ``clk`` becomes its scan twin after the
 floorplan and is stitched by location into chains 32 and 33 after the
-first placement, 997 flops each. The 77 registers on ``tck``, those of the
+first placement, 993 flops each. The 77 registers on ``tck``, those of the
 test access port and the synchronizer of the BIST done bits, stay out of
 the chains, so that the chains shift on ``clk`` alone. Seventeen of them
 reset on ``trst_n`` asynchronously, for which the kit has no scan flop.
 The port is tested through its own pins.
 
-6 Power grid and bumps
+The eight first stages of the BIST start synchronizer stay out of the
+chains as well. Stitched by location, chain 33 ended on one of them, so
+its output reached the scan port as well as the second stage, which a
+synchronizer must not do.
+
+6 Clock tree
+============
+
+The partitions are sinks of the top's tree, not of a separate macro tree.
+The tree builder reads each partition's clock pin to register latency from
+its timing view (218 ps at most at the slow corner, 139 ps at the fast
+one) and aims to give the top's registers the same arrival as the
+partitions' own. The SRAMs inside the partitions are handled by the
+partitions' own flow, and the flow's step that hangs SRAM clock pins on
+the register tree leaves the partitions out.
+
+The top's tree uses the LVT buffers of the partitions, so that its
+latency scales between the corners as theirs does. With RVT buffers the
+top's registers were reached at 430 to 680 ps at the slow corner, and the
+repair after the tree added 5,875 hold buffers, 4,959 of them on
+descriptor inputs, which run straight into the partitions. With LVT
+buffers it added 2,753 on the same placement. The tree is built with a 30 ps skew target, the constraints are read
+again once the tree is marked as built, and setup and hold are repaired at
+both corners with a hold margin of 10 ps.
+
+7 Routing
+=========
+
+The top routes signals on M2 to M7 and keeps M8 and M9 for the supply.
+The global router holds back 5% of each layer, where the partitions hold
+back 25%. The command bus takes a repeater for each bit next to every
+partition's side pins, and at 25% the strip overflowed at the channel
+mouths by 861 tracks, on gcell edges that all had free tracks.
+
+The design repair on global routes is left out at the top. Run there, it
+buffered 8,937 nets into or over the partitions against switching
+neighbours, which no limit asks for, and the strip then overflowed by
+14,276 tracks. With that part of the repair turned off it found no net
+over a slew, capacitance or fanout limit. Setup and hold are still
+repaired on the global routes.
+
+8 Power grid and bumps
 ======================
 
 Power enters from the package's checkerboard of VDD and VSS bumps at a
@@ -210,7 +266,7 @@ script before the grid, and fails if a feed point lies on no M9 strap of
 its rail. ``make bumps-nhr_top`` copies the feed points to the sign-off
 configuration.
 
-7 Static drop
+9 Static drop
 =============
 
 The static drop target of the top is 1.8% of the supply, from the bumps
@@ -261,35 +317,129 @@ placed layout are given in the following table.
 With the present grid the worst node of both rails is still at pipe 7's
 partition, 7.5 mV below the supply at the typical corner.
 
-8 Results
-=========
+10 Results
+==========
 
-The top was placed with the south partition's views from its placed
-layout and a west stand-in written the same way from the west
-partition's placed layout. The figures are given in the following table.
-They rest on views without a clock tree and are estimates.
+The top was last built with both partitions' views from their routed
+layouts. The figures are given in the following table. They rest on
+abstracts of the partitions and are estimates.
 
 +--------------------------------------------+------------------------------+
 | Figure                                     | Value                        |
 +============================================+==============================+
-| Top cells after synthesis                  | 4,170 (2,071 registers)      |
+| Top cells after synthesis                  | 4,168 (2,071 registers)      |
 +--------------------------------------------+------------------------------+
 | Port buffers                               | 2,730 inputs, 4,395 outputs  |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after placement    | +58.2 ps (TNS 0)             |
+| Setup WNS, slow corner, after placement    | +81.1 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Hold WNS, fast corner, after placement     | +5.7 ps, ideal clocks        |
+| Setup WNS, slow corner, after the tree     | +35.2 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Utilization of the core                    | 36.7%                        |
+| Hold WNS, fast corner, after the tree      | +9.2 ps, 258 hold buffers    |
 +--------------------------------------------+------------------------------+
-| Global routing of the placed layout        | 7.7% of the tracks, none     |
-|                                            | beyond the physical capacity |
+| Register clock arrival, slow corner        | 522 to 648 ps, mean of the   |
+|                                            | top's registers 603 ps       |
++--------------------------------------------+------------------------------+
+| Register clock arrival, fast corner        | 330 to 401 ps, mean 372 ps   |
++--------------------------------------------+------------------------------+
+| Widest channel                             | 11.988 um                    |
++--------------------------------------------+------------------------------+
+| SLVT share, every level                    | 0%                           |
 +--------------------------------------------+------------------------------+
 
-The worst placed paths run from the command register at the elbow to the
-far partitions of both arms, through about ten repeaters. While the scan
-pins of all pipes stood at the elbow, the scan ports of pipe 7 were the
-worst paths, at +30.2 ps. The most crowded place of the global routing
-lies where the channel between pipes 0 and 1 meets the strip, next to
-pipe 1's side pins, at 120% of what detailed routing can fill. Over 0.1%
-of the die is above 100%.
+The register arrivals count each partition's registers at its clock pin
+plus its view's latency. The tree does not reach its 30 ps target against
+the partitions: the registers of pipe 0, next to the elbow, are clocked
+81 ps before the mean of the top's registers at the slow corner. The
+descriptor inputs and header outputs run straight between the ports and
+the partitions against port budgets that count from that mean, so their
+setup and hold windows shrink by such offsets. On global routes the clock
+wires add to the spread, and the hold repair there added 6,645 buffers,
+most of them in the inner margins, after which the global route asked up
+to 613% of what detailed routing can fill near pipe 7's header pins. The
+top is not routed yet. Runs with the earlier views added 3,311 to 6,872
+hold buffers at the same step.
+
+A detailed route of an earlier tree, without the repairs on global
+routes, left 20,030 violations after four rounds, which are given in the
+following table.
+
++--------------------------------------------+------------------------------+
+| Place                                      | Violations                   |
++============================================+==============================+
+| Header pins of the long arm, against the   | 4,706                        |
+| partitions                                 |                              |
++--------------------------------------------+------------------------------+
+| Header wires of the long arm               | 6,989                        |
++--------------------------------------------+------------------------------+
+| Descriptor pins of the long arm, against   | 1,685                        |
+| the partitions                             |                              |
++--------------------------------------------+------------------------------+
+| Elsewhere                                  | 5,520                        |
++--------------------------------------------+------------------------------+
+| Strips                                     | 1,127                        |
++--------------------------------------------+------------------------------+
+
+The partitions' abstracts block M1 to M6 from 0.023 um below to 0.023 um
+above their outlines, so every pin on a partition's north or south edge
+lies under its obstruction, and each header pin of the long arm gave an
+M5 short against it. The short arm's pins, on the east and west edges,
+gave none. The header pins' spacing to the notch, which took 8,720
+violations while the pins touched the inner edges, gave none once they
+stood 0.096 um inside them.
+
+With copies of the abstracts whose obstructions end at the outlines, the
+same flow through the tree and a detailed route of twelve rounds left 880
+violations, all in the short arm's input buffer band. There the M4
+descriptor wires meet the via stacks from the rails up to the first pair
+of M5 straps, 0.3 um in from the west edge, which alone feed the band's
+short rows (M4 spacing, end-of-line and corner rules).
+
+11 Checks across the levels
+===========================
+
+The targets that the sign-off command does not measure are checked by
+short scripts, each with a make target. Every script fails on an input
+that does not exist yet. The checks are given in the following table.
+
++----------------------------------+----------------------------------------+-------------------------------+
+| Target                           | What is read                           | Limit                         |
++==================================+========================================+===============================+
+| ``make channels-nhr_top``        | the top's DEF (``CHECK_STAGE``, final  | every channel between         |
+|                                  | by default) and the partition LEFs     | partitions and between the    |
+|                                  |                                        | elbow and an arm's first      |
+|                                  |                                        | partition at most 12 um       |
++----------------------------------+----------------------------------------+-------------------------------+
+| ``make slvt-nhr_top``            | the DEFs of the top and both           | SLVT at most 32% of the cells |
+|                                  | partitions                             | of each level and of all      |
+|                                  |                                        | levels together               |
++----------------------------------+----------------------------------------+-------------------------------+
+| ``make utilization-nhr_top``     | the placed and final DEFs of both      | placed utilization 53% within |
+|                                  | partitions                             | one point                     |
++----------------------------------+----------------------------------------+-------------------------------+
+| ``make ir-sum-nhr_top``          | the ir check of each level's sign-off  | for each rail and partition,  |
+|                                  | report                                 | 1.25 times the top's drop     |
+|                                  |                                        | plus the partition's own, at  |
+|                                  |                                        | most 3%                       |
++----------------------------------+----------------------------------------+-------------------------------+
+| ``make flat-timing-nhr_top``     | the final netlists of all levels and   | no setup or hold miss in any  |
+|                                  | their extracted parasitics             | mode at the slow and fast     |
+|                                  |                                        | corners                       |
++----------------------------------+----------------------------------------+-------------------------------+
+
+Fill, decap and tap cells are left out of the SLVT count, and so are the
+partitions and SRAMs. Utilization counts cells, taps and SRAMs over the
+core. The 53% target holds at RTL freeze, so the placed layout is judged
+and the final one is reported beside it, since the tree and its repairs
+add cells after the freeze. The drop of each level comes from its own
+sign-off run at the workload's power, and static drop grows with current,
+so the sum is scaled by the same 1.25. Flat timing reads each partition's
+SPEF onto every copy of it and runs one session for each mode and corner.
+
+Each script was seen to fail on a bad input. The channel check failed on
+the earlier floorplan, in which every origin was snapped on its own
+(12.036 and 12.018 um). The SLVT check failed on a copy of the south
+partition's DEF with its RVT cells renamed to SLVT (95.8% there, 53.3%
+over all levels). The utilization check failed with the top's floorplan
+given as a partition (36.3%). The drop sum and flat timing failed while
+the top's sign-off report and routed netlist did not exist.

@@ -67,3 +67,32 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# ==========================================================================
+# Clock-domain crossings
+# ==========================================================================
+
+# tck to clk
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_tap.bist_ctrl"]
+reason = "BIST start bits, written by the test access port at Update-DR and held through the run, enter clk through the two-stage synchronizer u_bist_ctrl.u_start_sync"
+
+# clk to tck
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_south[*].u_part.bist_done", "g_west[*].u_part.bist_done"]
+reason = "each partition's BIST done bit enters tck through the two-stage synchronizer u_bist_ctrl.u_done_sync"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["g_south[*].u_part.bist_fail", "g_south[*].u_part.bist_fail_mem",
+          "g_west[*].u_part.bist_fail", "g_west[*].u_part.bist_fail_mem"]
+to     = ["u_tap.dr_shift"]
+reason = "a pipe's fail and failing-memory bits are held from the end of its run and captured at Capture-DR only under its synchronized done bit"
+
+# Test reset
+[[crossing]]
+scheme = "other"
+from   = ["trst_n"]
+reason = "trst_n is the test access port's asynchronous reset, as the interface specification states. It clears the port's state, instruction and BIST control registers on tck and reaches no register on clk."

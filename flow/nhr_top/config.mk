@@ -30,9 +30,14 @@ SRAMS           =
 
 # The partitions are hardened blocks, read as their abstracts.
 BLOCKS          = nhr_part_south nhr_part_west
-BLOCK_LEFS     ?= $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
-BLOCK_SLOW_LIBS ?= $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_slow.lib)
-BLOCK_FAST_LIBS ?= $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_fast.lib)
+BLOCK_LEFS         ?= $(foreach b,$(BLOCKS),build/$(b)/views/$(b).lef)
+BLOCK_SLOW_LIBS    ?= $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_slow.lib)
+BLOCK_FAST_LIBS    ?= $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_fast.lib)
+BLOCK_TYPICAL_LIBS ?= $(foreach b,$(BLOCKS),build/$(b)/views/$(b)_typical.lib)
+BLOCK_GDS          ?= $(foreach b,$(BLOCKS),build/$(b)/final.gds)
+
+# The partitions' SRAMs, for timing across the levels
+PART_SRAMS      = fakeram7_256x34 fakeram_256x64 fakeram7_256x32 fakeram7_128x64
 
 # --------------------------------------------------------------------------
 # Synthesis

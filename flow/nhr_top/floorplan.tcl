@@ -53,9 +53,9 @@ puts "flow: [llength $south] south partitions $south_width x $south_height um,\
 # An arm is the 12 um bus strip, a partition and the 4 um inner margin
 # deep; the elbow is the square where the arms meet. The inner margin
 # holds the header port buffers. Along an arm the partitions stand 12 um
-# apart, starting 12 um from the elbow. Their origins snap down to the
-# 48 nm M4 and M5 pitch, so that their pins land on the top's tracks; a
-# channel is then at most 12 um wide.
+# apart, starting 12 um from the elbow. Each origin snaps down to the 48 nm
+# M4 and M5 pitch from the end of the partition before it, so that the pins
+# land on the top's tracks and no channel grows past 12 um.
 set strip   12.0
 set inner   4.0
 set channel 12.0
@@ -64,12 +64,18 @@ set grid    0.048
 set elbow [expr {max($strip + $south_height + $inner, $strip + $west_width + $inner)}]
 
 set south_x {}
-for {set i 0} {$i < [llength $south]} {incr i} {
-    lappend south_x [snap_down [expr {$elbow + $channel + $i * ($south_width + $channel)}] $grid]
+set end $elbow
+foreach inst $south {
+    set x [snap_down [expr {$end + $channel}] $grid]
+    lappend south_x $x
+    set end [expr {$x + $south_width}]
 }
 set west_y {}
-for {set i 0} {$i < [llength $west]} {incr i} {
-    lappend west_y [snap_down [expr {$elbow + $channel + $i * ($west_height + $channel)}] $grid]
+set end $elbow
+foreach inst $west {
+    set y [snap_down [expr {$end + $channel}] $grid]
+    lappend west_y $y
+    set end [expr {$y + $west_height}]
 }
 set die_width  [expr {[lindex $south_x end] + $south_width + $inner}]
 set die_height [expr {[lindex $west_y end] + $west_height + $inner}]
@@ -268,11 +274,16 @@ source $::env(BLOCK_DIR)/pdn.tcl
 
 # Each descriptor and header port faces its partition pin across the
 # strip or the inner margin, on that pin's layer, so these nets run
-# straight. A pin is a 0.24 um stub inside the die edge.
-set stub 0.24
+# straight. A pin is a 0.24 um stub inside the die edge. The router takes
+# the notch as an obstruction, and every header pin that touched the inner
+# edges broke its end-of-line and short rules there. Those pins stand two
+# M4 and M5 pitches inside the inner edges, beyond the 0.072 um that wide
+# metal asks. At one pitch each still broke the spacing rule.
+set stub       0.24
+set notch_keep 0.096
 
 proc edge_toward {x y dx dy} {
-    upvar elbow elbow die_width die_width die_height die_height stub stub
+    upvar elbow elbow die_width die_width die_height die_height stub stub notch_keep keep
     set half [expr {$stub / 2.0}]
     if {$dy < 0} {
         return [list $x $half]
@@ -281,9 +292,9 @@ proc edge_toward {x y dx dy} {
         return [list $half $y]
     }
     if {$dy > 0} {
-        return [list $x [expr {($x > $elbow ? $elbow : $die_height) - $half}]]
+        return [list $x [expr {($x > $elbow ? $elbow - $keep : $die_height) - $half}]]
     }
-    return [list [expr {($y > $elbow ? $elbow : $die_width) - $half}] $y]
+    return [list [expr {($y > $elbow ? $elbow - $keep : $die_width) - $half}] $y]
 }
 
 foreach port [$block getBTerms] {
@@ -351,3 +362,29 @@ foreach inst $west {
     set channel_start [microns [$box yMax]]
 }
 place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+
+# --------------------------------------------------------------------------
+# Channel density
+# --------------------------------------------------------------------------
+
+# The reply gather and the command repeaters piled up in the channel next
+# to each partition's side pins, and the routes into those pins overflowed
+# there. The global placer fills the channels to a quarter at most, and
+# these blockages are removed after it.
+set channel_density 25.0
+set previous_end $elbow
+foreach inst $south {
+    set box [$inst getBBox]
+    set channel_box [list [ord::microns_to_dbu $previous_end] [ord::microns_to_dbu $strip] \
+                          [$box xMin] [ord::microns_to_dbu $elbow]]
+    [odb::dbBlockage_create $block {*}$channel_box] setMaxDensity $channel_density
+    set previous_end [microns [$box xMax]]
+}
+set previous_end $elbow
+foreach inst $west {
+    set box [$inst getBBox]
+    set channel_box [list [ord::microns_to_dbu $strip] [ord::microns_to_dbu $previous_end] \
+                          [ord::microns_to_dbu $elbow] [$box yMin]]
+    [odb::dbBlockage_create $block {*}$channel_box] setMaxDensity $channel_density
+    set previous_end [microns [$box yMax]]
+}

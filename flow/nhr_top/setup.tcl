@@ -23,10 +23,21 @@ set_layer_rc -layer M9 -resistance 1.0025e-2 -capacitance 1.4e-1
 # --------------------------------------------------------------------------
 
 # Signals up to M7, which alone crosses the partitions; M8 and M9 carry
-# the supply only.
+# the supply only. The global router keeps 5% of each layer in hand,
+# where the partitions keep 25%. The command bus takes a repeater for each
+# bit at every partition's side pins, and with 25% the strip overflowed at
+# the channel mouths by 861 tracks, on gcell edges that all had free
+# tracks. At 10% the hold buffers of the repair on global routes still
+# overflowed it by 379 tracks.
 set signal_layers    M2-M7
 set clock_layers     M4-M7
-set route_adjustment 0.25
+set route_adjustment 0.05
+
+# The design repair on global routes is left out. It buffered 8,937 nets
+# into or over the partitions against switching neighbours, which no limit
+# asks for, and the strip then overflowed by 14,276 tracks. With that part
+# of it off, it found no net over a slew, capacitance or fanout limit.
+set repair_on_routes 0
 
 # --------------------------------------------------------------------------
 # Placement
@@ -54,8 +65,11 @@ set scan_chains {32 33}
 # The registers on tck, those of the test access port and the synchronizer
 # of the BIST done bits, stay out of the chains, which shift on clk alone.
 # Most of the port's registers reset on trst_n asynchronously and have no
-# scan twin, and the port is tested through its own pins.
-set scan_exempt {u_tap.* u_bist_ctrl.u_done_sync.*}
+# scan twin, and the port is tested through its own pins. The first stage
+# of the BIST start synchronizer stays out too: stitched by location, a
+# chain ended on it, and its output then reached the scan port besides the
+# second stage.
+set scan_exempt {u_tap.* u_bist_ctrl.u_done_sync.* u_bist_ctrl.u_start_sync.meta_q*}
 
 # --------------------------------------------------------------------------
 # Fill

@@ -27,4 +27,9 @@ r06  nhr_part_south a4613cb  detailed route    +25.2     0        +9.1      103 
 r07  nhr_part_west  a4613cb  detailed route    +31.0     0        +9.3      75        0     13,554, 55.5%
 r08  nhr_part_south a4613cb  sign-off, whole   +25.5     0        +9.5      --        0     13,526, sign-off FAIL
 r09  nhr_top        16c8d4d  placement         +58.2     0        +5.7      --        --    172,007, 36.7%
+r10  nhr_part_south 6dbe1e5  global route      --        --       --        19 edges  --    13,526, 53.6%
+r11  nhr_part_west  6dbe1e5  global route      --        --       --        376       --    13,554, 53.8%
+r12  nhr_part_south ef397c0  detailed route    +15.9     0        +6.6      0         0     13,526, 55.3%
+r13  nhr_part_west  ef397c0  change stage      +10.3     0        +12.3     0         0     13,554, 55.6%
+r14  nhr_part_south ef397c0  sign-off, whole   +24.0     0        +2.5      0         0     13,526, sign-off FAIL
 ==== ============== ======== ================= ========= ======== ========= ========= ===== =========================

@@ -47,8 +47,12 @@ foreach inst [$block getInsts] {
 # Tree
 # --------------------------------------------------------------------------
 
+# A block may bound the leaf clusters (clock_leaf_options in its clock.tcl).
+if {![info exists clock_leaf_options]} {
+    set clock_leaf_options {}
+}
 clock_tree_synthesis -root_buf $clock_root -buf_list $clock_buffers \
-    -max_skew $clock_skew -apply_ndr $clock_ndr
+    -max_skew $clock_skew -apply_ndr $clock_ndr {*}$clock_leaf_options
 
 # Each SRAM joins the leaf net of the nearest register that was on the same
 # clock net before the tree, gated or not, and so takes the latency of the
@@ -88,6 +92,13 @@ set ::clock_tree_built 1
 flow::read_sdc_checked $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# A block may add to the built tree ahead of the repair (tree_script in its
+# clock.tcl).
+if {[info exists tree_script]} {
+    source $tree_script
+    estimate_parasitics -placement
+}
 
 # --------------------------------------------------------------------------
 # Timing repair

@@ -27,17 +27,23 @@ of the L-shaped outline gets its own hardened layout with pins on the sides
 that face the route lookup and the packet editor. The three levels are listed
 in the following table.
 
-===============  ==================  ============  ===============  ============
-Level            Module              Instances     Estimated cells  Macros
-===============  ==================  ============  ===============  ============
-Top              ``nhr_top``         1             14,000 own       8 partitions
-South partition  ``nhr_part_south``  pipes 0 to 4  24,000 each      7 SRAMs each
-West partition   ``nhr_part_west``   pipes 5 to 7  24,000 each      7 SRAMs each
-===============  ==================  ============  ===============  ============
+===============  ==================  ============  ====================  =========  ============
+Level            Module              Instances     Cells at synthesis    Registers  Macros
+===============  ==================  ============  ====================  =========  ============
+Top              ``nhr_top``         1             3,119 own             1,952      8 partitions
+South partition  ``nhr_part_south``  pipes 0 to 4  15,421 each           6,019      7 SRAMs each
+West partition   ``nhr_part_west``   pipes 5 to 7  15,421 each           6,019      7 SRAMs each
+===============  ==================  ============  ====================  =========  ============
 
-The block holds about 206,000 cells and 56 SRAMs. The top sits at the elbow of
-the L and holds the configuration decoder, the master copy of the tunnel
-templates, the test access port and the reset and test control.
+The counts are those of the first synthesis (run r01), which puts the block at
+about 126,500 cells and 56 SRAMs. The estimates before synthesis were 24,000
+cells per partition and 14,000 at the top. The partitions came out about a
+third smaller, while their registers are close to the 5,500 planned, and the
+top needs few gates for its decoder, templates and test access port. The top's
+own logic grew to about 4,170 cells once the test access port's flops with an
+asynchronous reset were allowed (r09). The top sits at the elbow of the L and
+holds the configuration decoder, the master copy of the tunnel templates, the
+test access port and the reset and test control.
 
 2 Function and pipeline
 =======================
@@ -92,8 +98,9 @@ rewrite entry at t+10). A read-to-address stage leaves 943 ps less 240 ps of
 derated read delay, 50 ps of setup and 28 ps of uncertainty, which is 625 ps
 for the field select, the pin mux and the wire between the two macros. The 16
 by 8 bit ECMP multiply before t+8 needs a carry-save tree with a fast final
-adder, and its estimated slack is about 90 ps. The latency of 14 cycles is two
-below the limit of 16.
+adder. At first synthesis it was the worst path of the partition, 51.6 ps
+short (r01), and placement met it with margin (r02). The latency of 14 cycles
+is two below the limit of 16.
 
 3 Memories
 ==========
@@ -301,39 +308,53 @@ specification, section 9.
 
 The outline is an L with its long arm along the south edge and its short arm
 along the west edge, wrapped around the packet editor to the north-east. The
-elbow is a 183 um square at the south-west corner. Each arm holds a 12 um bus
-strip along its outer edge, then the partitions, then 2 um along its inner
-edge. The long arm holds pipes 0 to 4 with pipe 0 next to the elbow, and the
-short arm holds pipes 5 to 7. Partitions are 12 um apart, and a 12 um gap
-separates the elbow from the first partition of each arm.
+elbow is the square at the south-west corner where the arms meet. Each arm
+holds a 12 um bus strip along its outer edge, then the partitions, then a
+4 um margin along its inner edge for the header port buffers. The long arm
+holds pipes 0 to 4 with pipe 0 next to the elbow, and the short arm holds
+pipes 5 to 7. Partitions are at most 12 um apart, and at most 12 um separate
+the elbow from the first partition of each arm.
 
-The outline follows from the cell estimate, about 5,500 scan flops per
-partition and 53% utilization, as the following table shows. It is derived
-again from the first synthesis.
+The partition outlines were derived from the area of the first placement at
+53% utilization (runs r02 and r03) and are in use from run r05 on. In both
+partitions the die equals the core. The depth of an arm is set by the SRAM
+column of section 8.3. The layout script derives the top's outline from the
+partition outlines, as the Bremen-NHR top floorplan, section 1, describes.
+The figures are given in the following table.
 
-==========================  =======================================  =============================
-Item                        Value                                    Derivation
-==========================  =======================================  =============================
-SRAM area per partition     3,896 um2                                the seven macros of section 3
-Cell area per partition     about 3,600 um2                          24,000 cells
-Partition area at 53%       14,143 um2                               (3,896 + 3,600) / 0.53
-Partition core              84 x 169 um (south), 169 x 84 um (west)  14,196 um2, 52.8% used
-Arm depth and elbow         183 um                                   12 + 169 + 2
-Long arm beyond the elbow   482 um                                   12 + 5 x 84 + 4 x 12 + 2
-Short arm beyond the elbow  290 um                                   12 + 3 x 84 + 2 x 12 + 2
-Bounding box                665 x 473 um                             183 + 482, 183 + 290
-Outline area                0.175 mm2                                665 x 183 + 290 x 183
-Far end of the long arm     about 480 um from the elbow              12 + 5 x 84 + 4 x 12
-==========================  =======================================  =============================
+==========================  ====================================  =====================================
+Item                        Value                                 Derivation
+==========================  ====================================  =====================================
+SRAM area per partition     3,896 um2                             the seven macros of section 3
+Placed cells and taps       3,270 um2 south, 3,284 um2 west       first placement, r02 and r03
+Partition area at 53%       13,521 um2 south, 13,547 um2 west     (3,896 + 3,270) / 0.53
+South partition core        80.028 x 169.02 um, 13,526 um2        1,482 sites by 626 rows
+West partition core         169.02 x 80.19 um, 13,554 um2         3,130 sites by 297 rows
+Placed utilization          53.6% south, 53.8% west               r12 and r13
+Routed utilization          55.3% south, 55.6% west               r12 and r13
+Arm depth and elbow         185.02 um                             12 + 169.02 + 4
+Long arm beyond the elbow   464.064 um                            649.084 - 185.02
+Short arm beyond the elbow  280.482 um                            465.502 - 185.02
+Bounding box                649.084 x 465.502 um                  last placement, 649.132 x 465.55 in r09
+Outline area                171,988 um2                           the L polygon, about 172,000 in r09
+Channel width               11.970 to 11.988 um                   last placement, widest 11.988 in r09
+==========================  ====================================  =====================================
+
+The first derivation, from 24,000 estimated cells, gave 84 x 169 um
+partitions, arms 183 um deep and a 665 x 473 um box. The smaller synthesized
+partitions made the arms shorter, and the inner margin, widened from 2 to
+4 um for the header port buffers (r09), made them 2 um deeper.
 
 8.2 Pins
 --------
 
 Descriptors enter the top on its outer edges and cross the bus strip to each
-partition's outer edge. Headers leave each partition's inner edge and run 2 um
-to the top's pins on the same layer. The test access port, the scan pins,
-``clk`` and ``rst_n`` sit on the elbow's outer edges. The partition pins are
-given in the following table.
+partition's outer edge. Headers leave each partition's inner edge and cross
+the 4 um margin to the top's pins on the same layer. The test access port,
+``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` and the top's own scan chains
+sit on the elbow's outer edges, and each pipe's scan pins sit in the channel
+on the elbow side of its partition. The partition pins are given in the
+following table.
 
 =======================================  =====  ======================  =====================
 Pins                                     Count  South partition         West partition
@@ -343,50 +364,53 @@ Pins                                     Count  South partition         West par
 configuration, BIST, scan, reset, clock  561    west edge, M4           south edge, M5
 =======================================  =====  ======================  =====================
 
-An 84 um edge holds 1,750 tracks at the 48 nm pitch of M4 and M5, which is 875
-pin slots at two tracks a pin. The descriptor pins fill 39% of the outer edge
-and the header pins 62% of the inner edge. A band of logic along each of these
-two edges keeps the SRAMs and the partition's own M5 straps out of the pin
+An 80.028 um edge holds 1,667 tracks at the 48 nm pitch of M4 and M5. The
+descriptor pins take three tracks each, 1,011 tracks or 61% of the outer
+edge, and the header pins two each, 1,090 tracks or 65% of the inner edge. A
+band of logic along each of these two edges keeps the SRAMs out of the pin
 windows. The other 561 pins sit on the side edge toward the elbow, near the
-outer corner where the strip turns into the channel. At two tracks a pin they
-take about 54 um of the 169 um edge.
+outer corner where the strip turns into the channel. At two tracks a pin
+they take about 54 um of the 169.02 um edge.
 
 8.3 SRAM placement
 ------------------
 
-In a south partition the SRAMs stand in two columns against the east and west
-edges, between the input band and the output band. The west column is mirrored
-so that every macro's pin edge faces the logic between the columns. The west
-column holds, from the south, the VNI map, both next-hop banks and the MAC
-rewrite table. The east column holds, from the south, the remote endpoint,
-ECMP group and ECMP member tables. The walk thus climbs from the descriptor
-pins through the first level in the west column, crosses to the east column
-for the endpoint, group and member, and returns west for the rewrite table
-under the header builder and the output registers. The west column is 147.6 um
-tall, which leaves 21.4 um of the height for the two bands, and the columns
-take 33.4 um of the width.
+In a south partition the SRAMs stand in two columns against the west and
+east edges, above a 13.5 um input band and 0.54 um apart. The west column is
+mirrored, so that its pins face east into the logic, and holds both next-hop
+banks and, above them, the MAC rewrite table. It starts 42 um above the input
+band, which leaves a pocket that frees the west edge for the 561 side pins.
+The VNI map stands in that pocket, 14 um east of the banks' pin face, with
+its pins facing west. The east column holds, from the south, the remote
+endpoint, ECMP group and ECMP member tables. The walk thus starts at the VNI
+map and the banks, crosses to the east column for the endpoint, group and
+member, and returns west for the rewrite table under the 6.84 um output
+band. The west column with its pocket is 148.68 um tall.
 
-A west partition keeps the same order from west to east. Its 84 um height has
-room for one row of 42 um macros only, so they stand in one row through the
-middle, each with its own logic in the gap to its west where its pins are. The
-seven macros take 100.9 um of the 169 um width, which leaves about 68 um for
-these gaps, and the rest of the logic sits in the two 21 um rows above and
-below.
+A west partition keeps the walk order from west to east. Its 80.19 um height
+has room for one row of 42 um macros only, so they stand in one row at
+19.2 um, all with their pins on the west face, each with the logic that
+reads it in the gap to its west. The gaps are 10.8 um before the VNI map,
+which includes the input band, then 6, 5, 8, 7, 9 and 8 um, the 9 um gap
+holding the ECMP multiply. The 14.3 um east of the MAC rewrite table hold
+the output registers. The macros take 100.89 um of the 169.02 um width, and
+the rest of the logic sits in the rows below and above them.
 
 8.4 Routing, strips and channels
 --------------------------------
 
 Partitions use M1 to M6 and route signals up to M5, with their supply pins on
-M6. The top routes signals on M1 to M7 in the elbow, the strips and the
+M6. The top routes signals on M2 to M7 in the elbow, the strips and the
 channels, and crosses partitions on M7 only. M8 and M9 carry power only.
 Repeaters and the bus register stages stand in the strips.
 
 At its elbow end the south strip carries the command bus (131), the response
-bus (114), 40 scan wires, 30 BIST wires and the reset and scan controls (3),
-318 wires in all. They run along the strip on M4 and M6, where 12 um holds 250
-and 187 tracks, so the strip is about 73% full on these two layers. The
-descriptors cross it on M5. The west strip carries 290 wires on M5 and M7,
-about 66% of their tracks, and the descriptors cross it on M4.
+bus (114), 30 BIST wires and the reset and scan controls (3), 278 wires in
+all. They run along the strip on M4 and M6, where 12 um holds 250 and 187
+tracks, so the strip is about 64% full on these two layers. The descriptors
+cross it on M5. The west strip carries 266 wires on M5 and M7, about 61% of
+their tracks, and the descriptors cross it on M4. The scan wires of each pipe
+stay out of the strips, because its scan pins sit in the channel beside it.
 
 A channel feeds the side pins of the partition on its far side from the elbow.
 For pipes 1 and above, 263 of the 561 side pins are routed, because the
@@ -394,7 +418,7 @@ For pipes 1 and above, 263 of the 561 side pins are routed, because the
 at the top. A 12 um channel holds 770 tracks on its three lengthwise layers
 (333 at 36 nm, 250 at 48 nm and 187 at 64 nm), so it is about 34% full where
 it leaves the strip. Partition 0's side edge faces the elbow, so its
-configuration request and reply run straight across the 12 um gap.
+configuration request and reply run straight across the gap.
 
 8.5 Port budgets
 ----------------
@@ -405,7 +429,7 @@ partition input is registered at the partition edge and every output comes
 from a register. An input therefore has 943 ps less 470 ps and 28 ps of
 uncertainty, about 445 ps, for the wire across the 12 um strip and the
 register's setup. An output has about 538 ps for the clock to output of the
-partition's output register and the 2 um to the top's pin.
+partition's output register and the inner margin to the top's pin.
 
 Each partition is timed alone against budgets derived from these. The
 descriptor inputs get 500 ps of input delay, the top's 470 ps plus 30 ps for
@@ -440,10 +464,31 @@ checked at sign-off. ``tck`` stays in the elbow.
 =======
 
 Power enters through the package's 50 um checkerboard of VDD and VSS bumps
-over the whole L. The 0.175 mm2 outline has about 70 bump sites, 35 for each
-rail. Each bump lands on a 16 um square pad on M9, and the grid is fed at
-points spread on the straps under each pad. The top's grid uses M8 and M9 and
-reaches each partition's M6 supply pins through M7.
+over the whole L. A bump is kept where its whole 16 um pad on M9 lies inside
+the outline, which gives 36 VDD and 36 VSS bumps. The grid is fed at 324
+points on each rail, spread over the M9 straps under the pads. The bump plan
+is described in the Bremen-NHR top floorplan, section 8.
+
+The grids of the two levels are given in the following table. The pitch is
+that of one rail, and the other rail's strap stands half a pitch away.
+
+=========  =======  ==========  ==========  ====================================================
+Level      Layer    Width (um)  Pitch (um)  Use
+=========  =======  ==========  ==========  ====================================================
+partition  M1, M2   0.018       0.54        rails
+partition  M5       0.216       5.4         straps, and short straps at rail ends by SRAM halos
+partition  M6       0.288       5.4         straps, which are the partition's supply pins
+top        M7       0.544       5.4         straps to the partitions' M6 pins
+top        M8, M9   1.5         5           straps fed under the bump pads
+=========  =======  ==========  ==========  ====================================================
+
+The partition grid has this form from run r10 on. The first sign-off run of
+the south partition had read 0.88% of drop on VDD (r08), with its peaks in
+rows beside the SRAM halos whose rails ended far from the nearest strap. The
+rail-end straps feed those rows, and the wider M5 straps give each via stack
+more cuts. In the west partition a rail-end strap is left out where a
+regular strap pair already crosses the rows. The top's own cells also have
+M1 and M2 rails and M5 and M6 straps.
 
 The static drop must not exceed 3% per rail at 1.25 times the peak workload's
 power. Static drop is proportional to current, so the limit is 2.4% at the
@@ -451,25 +496,35 @@ workload's own power. The drops of the two levels add, and the limit is shared
 between them as the following table shows, at the workload's own power unless
 stated.
 
-====================================  ====  =========
-Path                                  Drop  At 0.63 V
-====================================  ====  =========
-bumps to partition supply pins (top)  1.8%  11.3 mV
-partition supply pins to cells        0.6%  3.8 mV
-sum                                   2.4%  15.1 mV
-sum at 1.25 times the power           3.0%  18.9 mV
-====================================  ====  =========
+====================================  =====  =========  ==========================================
+Path                                  Share  At 0.63 V  Measured
+====================================  =====  =========  ==========================================
+bumps to partition supply pins (top)  1.8%   11.3 mV    1.04% VDD, 1.07% VSS, router estimate, r09
+partition supply pins to cells        0.6%   3.8 mV     0.275% VDD, 0.298% VSS, south, r14
+sum                                   2.4%   15.1 mV    not measured
+sum at 1.25 times the power           3.0%   18.9 mV    not measured
+====================================  =====  =========  ==========================================
 
 The top takes the larger share because its grid carries the whole block's
 current from the bumps, while a partition's grid carries only its own over
-short distances from its M6 pins. The peak workload is every pipe resolving
-back-to-back tunneled packets with random keys, so every table, both next-hop
-banks included, is read in every cycle. For the IR analysis each 256-word SRAM
-counts as 2.0 mW and the 128 x 64 SRAM as 1.2 mW on top of its Liberty power.
-That is 13.2 mW per partition and 105.6 mW in the block, and every figure that
-rests on them is an estimate. The first estimate of the block's power is about
-360 mW, or about 2.1 W/mm2. At 0.63 V that is 571 mA, about 16 mA per VDD
-bump, so M8 and M9 need wide straps.
+short distances from its M6 pins. The top's figure is the router's analysis
+at the typical corner, which sign-off uses, on the placed layout. The
+partition's figure comes from the whole sign-off run of the south partition
+after the grid rework. The west partition has no sign-off figure yet, and the
+sum is judged once the top has a sign-off run of its own.
+
+The peak workload is every pipe resolving back-to-back tunneled packets with
+random keys, so every table, both next-hop banks included, is read in every
+cycle. For the IR analysis each 256-word SRAM counts as 2.0 mW and the
+128 x 64 SRAM as 1.2 mW on top of its Liberty power. That is 13.2 mW per
+partition and 105.6 mW in the block, and every figure that rests on them is
+an estimate. Sign-off puts the south partition at 49.2 mW on this workload
+(r14). The top's drop estimate rests on 355 mW for the block, 43.7 mW for
+each partition and about 5 mW for the top's cells (r09). The south
+partition's own figure is 13% higher, and since the drop scales with the
+current the top's estimate would rise to about 1.2%, still within its share.
+At 0.63 V, 355 mW is about 560 mA, or about 16 mA for each VDD bump, so M8
+and M9 need wide straps.
 
 10 Test
 =======
@@ -479,13 +534,27 @@ Each partition instance is its own test module in the sense of the modular
 test approach in "Testing 3D Chips Containing Through-Silicon Vias",
 section 4. Every partition port is registered inside the partition, so its
 four balanced chains test it on its own, and the top's two chains cover the
-elbow and the bus strips. With about 5,500 flops, a partition chain holds
-about 1,375 flops, and one load takes about 14 us at 100 MHz. The chains are
-stitched in the layout, and their numbering is in the Bremen-NHR interface
-specification, section 2. Under ``scan_mode`` each SRAM's outputs are bypassed
-to its registered inputs, so that no unknown value reaches a scan flop at
-capture. With ``scan_mode`` at 0 the BIST reads the arrays themselves, so a
-faulty memory cannot pass through the bypass.
+elbow and the bus strips. The chains are stitched in the layout, and their
+numbering is in the Bremen-NHR interface specification, section 2. Under
+``scan_mode`` each SRAM's outputs are bypassed to its registered inputs, so
+that no unknown value reaches a scan flop at capture. With ``scan_mode`` at
+0 the BIST reads the arrays themselves, so a faulty memory cannot pass
+through the bypass.
+
+The chains are given in the following table.
+
+===================  ======  ======================  ========================
+Chains               Count   Flops per chain         Source
+===================  ======  ======================  ========================
+each partition       4       1,504 and 1,505         r01, r12 and r13
+top                  2       993                     top floorplan, section 5
+===================  ======  ======================  ========================
+
+One load of a partition chain takes about 15 us at the 100 MHz shift clock.
+The scan shift simulation moved a pattern intact through the four chains of
+both routed partitions (r12, r13). The 77 registers of the top on ``tck``,
+those of the test access port and the BIST done synchronizer, stay out of
+the chains, and the test access port is tested through its own pins.
 
 An IEEE 1149.1 test access port at the elbow starts each partition's memory
 BIST at the core clock and reads back done, fail and the failing memory for
@@ -496,54 +565,84 @@ run ends with the clear pass of section 7.2. A start counts only when the
 synchronized start bit rises after it has been seen at 0 since the last reset,
 so a start bit left at 1 cannot restart BIST over live traffic after a core
 reset. BIST is run with traffic stopped. The instructions and register maps
-are in the Bremen-NHR interface specification, section 10. On the final
-netlist, BIST must pass clean memories and flag a faulty one in each instance.
+are in the Bremen-NHR interface specification, section 10.
+
+On the final netlist, BIST must pass clean memories and flag a faulty one in
+each instance. The testbench's bist_fault run faults one SRAM in each of the
+eight pipes, a different table in each of the first seven. It passes on the
+synthesized and routed netlists of the south partition in sign-off's
+gate-level simulation check, as does the run with clean memories (r14). Its
+BIST_STATUS read is 0x9eef37ace3, which has done and fail set in every pipe
+and names the faulted table in each.
 
 11 Sizing
 =========
 
+11.1 Partition count
+--------------------
+
 The number of partitions is the parameter ``PIPES`` in a package of the top.
 It is 8 in this design, and the Bremen-NHR interface specification is written
-for 8. After the first synthesis it is set to 8, 7 or 6, whichever brings the
-total nearest 206,000 cells, and the rate scales with it. The options are
-given in the following table.
+for 8. It was to be set after the first synthesis to 8, 7 or 6, whichever
+brings the total nearest 206,000 cells, with the rate scaling with it. The
+options are given in the following table, with the estimates and the counts
+of the first synthesis (r01).
 
-+-----------+-----------+----------+-----------------+--------------------+
-| ``PIPES`` | South arm | West arm | Estimated cells | Lookups per second |
-+===========+===========+==========+=================+====================+
-| 8         | 5         | 3        | 206,000         | 8.48 G             |
-+-----------+-----------+----------+-----------------+--------------------+
-| 7         | 4         | 3        | 182,000         | 7.42 G             |
-+-----------+-----------+----------+-----------------+--------------------+
-| 6         | 4         | 2        | 158,000         | 6.36 G             |
-+-----------+-----------+----------+-----------------+--------------------+
-| Chosen    | set at first synthesis                                      |
-+-----------+-------------------------------------------------------------+
++-----------+-----------+----------+-----------------+---------------------+--------------------+
+| ``PIPES`` | South arm | West arm | Estimated cells | Cells at synthesis  | Lookups per second |
++===========+===========+==========+=================+=====================+====================+
+| 8         | 5         | 3        | 206,000         | about 126,500       | 8.48 G             |
++-----------+-----------+----------+-----------------+---------------------+--------------------+
+| 7         | 4         | 3        | 182,000         | about 111,100       | 7.42 G             |
++-----------+-----------+----------+-----------------+---------------------+--------------------+
+| 6         | 4         | 2        | 158,000         | about 95,600        | 6.36 G             |
++-----------+-----------+----------+-----------------+---------------------+--------------------+
+| Chosen    | 8, the count nearest 206,000 at first synthesis (r01)                             |
++-----------+-----------------------------------------------------------------------------------+
 
-An error of about 7% in the cell estimate can move the choice by one
-partition. That is accepted, and the chosen value and the synthesized cell
-counts are recorded with the first synthesis.
+The synthesized count is 8 x 15,421 cells of the partitions and 3,119 of
+the top. All three options lie below 206,000, and 8 is the nearest, so
+``PIPES`` stays at 8. No logic was added to reach the estimate.
+
+11.2 RTL freeze
+---------------
+
+The RTL is frozen. The files under ``rtl/`` have not changed since the
+commit that added the reference model and the testbench (df7baab), and every
+run from r05 on was made on this RTL. On the frozen RTL the testbench covers
+100% of lines and 96.1% of branches (r14), and the two mutant draws catch 28
+of 30 and 16 of 20 mutants (r08).
+
+A later change to the RTL gets the same design review as the architecture
+had and is then made as an ECO. The frozen RTL and scripts stay as they are, so that make still rebuilds the frozen
+database, and the ECO is a script on that database. Any RTL or test change
+goes as a patch under ``eco/``, which make applies to a copy. The ECO has its
+own sign-off configuration with the same limits, a ``[frozen]`` table and its
+own targets.
 
 12 Targets
 ==========
 
-The targets are given in the following table. The design values are derived in
-the sections above and are not measured results.
+The targets are given in the following table. The design values are derived
+in the sections above, and the measured values come from the runs named.
 
-===================================  =================================  ========================
-Target                               Limit                              Design value
-===================================  =================================  ========================
-Setup, slow corner, 5% OCV           no violation in any mode           measured at sign-off
-Hold, slow and fast corners          no violation in any mode           measured at sign-off
-Rate                                 one descriptor per cycle per pipe  one, no stall
-Latency                              at most 16 cycles                  14 cycles
-Static IR drop per rail              3% at 1.25 times peak power        1.8% top, 0.6% partition
-SLVT cells                           at most 32%                        measured on the layout
-Partition utilization at RTL freeze  53%                                52.8% at 84 x 169 um
-Channels between partitions          at most 12 um                      12 um
-Input delay at the top               470 ps                             445 ps left inside
-Output delay at the top              377 ps                             538 ps left inside
-===================================  =================================  ========================
+===========================  =================================  ========================  =========================================
+Target                       Limit                              Design value              Measured
+===========================  =================================  ========================  =========================================
+Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +24.0 ps (r14), west +10.3 ps (r13)
+Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +2.5 ps (r14), west +12.3 ps (r13)
+Rate                         one descriptor per cycle per pipe  one, no stall             1.000, testbench at commit a4613cb
+Latency                      at most 16 cycles                  14 cycles                 14 cycles, testbench at commit a4613cb
+Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  section 9, sum not measured
+SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level (r06, r07, r09)
+Partition utilization        53% at RTL freeze                  53% placed                53.6% south, 53.8% west (r12, r13)
+Channels between partitions  at most 12 um                      12 um                     widest 11.988 um (r09)
+Input delay at the top       470 ps                             445 ps left inside        not measured on its own
+Output delay at the top      377 ps                             538 ps left inside        not measured on its own
+===========================  =================================  ========================  =========================================
 
-The testbench reports the rate as lookups per pipe per cycle from the
-sustained workload and the latency from every run.
+The south partition's figures come from its whole sign-off run, and the west
+partition's from its flow, since the west partition has had no sign-off run
+yet. The top is placed and not routed, so no figure of it is final. The
+testbench reports the rate as lookups per pipe per cycle from the sustained
+workload and the latency from every run.

@@ -32,4 +32,5 @@ r11  nhr_part_west  6dbe1e5  global route      --        --       --        376 
 r12  nhr_part_south ef397c0  detailed route    +15.9     0        +6.6      0         0     13,526, 55.3%
 r13  nhr_part_west  ef397c0  change stage      +10.3     0        +12.3     0         0     13,554, 55.6%
 r14  nhr_part_south ef397c0  sign-off, whole   +24.0     0        +2.5      0         0     13,526, sign-off FAIL
+r15  nhr_part_south 18b6ba5  sign-off, whole   +29.9     0        +3.6      0         0     13,526, SIGNOFF PASS
 ==== ============== ======== ================= ========= ======== ========= ========= ===== =========================

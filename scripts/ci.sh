@@ -48,7 +48,9 @@ step equiv_nhr_part_south make --no-print-directory equiv-nhr_part_south
 # ==========================================================================
 
 step synth_nhr_part_west make --no-print-directory synth-nhr_part_west
-step synth_nhr_top       make --no-print-directory synth-nhr_top
+# The top's synthesis reads the partitions' timing views, here written from
+# their placed databases so that no partition is routed in CI.
+step synth_nhr_top       make --no-print-directory synth-nhr_top VIEW_STAGE=placed
 
 step early_nhr_part_south signoff run signoff/nhr_part_south.toml --early build/nhr_part_south/placed.def --out "$OUT/early_nhr_part_south"
 step early_nhr_part_west  signoff run signoff/nhr_part_west.toml --early build/nhr_part_west/synth.v --out "$OUT/early_nhr_part_west"

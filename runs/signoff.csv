@@ -1,0 +1,15 @@
+name,figure,value
+nhr_part_south,bench_latency_cycles,14
+nhr_part_south,bench_lookups_per_pipe_cycle,1
+nhr_part_south,cell_area_um2,3523.11
+nhr_part_south,core_area_um2,13526.3
+nhr_part_south,die_area_um2,13526.3
+nhr_part_south,excepted_endpoints,0
+nhr_part_south,exceptions,4
+nhr_part_south,hold_slack_ns,0.003646
+nhr_part_south,period_ns,0.943
+nhr_part_south,power_mw,49.5988
+nhr_part_south,setup_slack_ns,0.029946
+nhr_part_south,synth_cells,15414
+nhr_part_south,timed_endpoints,39675
+nhr_part_south,wire_length_um,183491

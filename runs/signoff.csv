@@ -13,3 +13,17 @@ nhr_part_south,setup_slack_ns,0.029946
 nhr_part_south,synth_cells,15414
 nhr_part_south,timed_endpoints,39675
 nhr_part_south,wire_length_um,183491
+nhr_part_west,bench_latency_cycles,14
+nhr_part_west,bench_lookups_per_pipe_cycle,1
+nhr_part_west,cell_area_um2,3650.96
+nhr_part_west,core_area_um2,13553.7
+nhr_part_west,die_area_um2,13553.7
+nhr_part_west,excepted_endpoints,0
+nhr_part_west,exceptions,4
+nhr_part_west,hold_slack_ns,0.009564
+nhr_part_west,period_ns,0.943
+nhr_part_west,power_mw,50.2351
+nhr_part_west,setup_slack_ns,0.014582
+nhr_part_west,synth_cells,15414
+nhr_part_west,timed_endpoints,39675
+nhr_part_west,wire_length_um,197825

@@ -24,8 +24,12 @@ read_spef -corner fast $spef
 # The block's own changes come first, each with its reason in its eco.tcl.
 source $::env(BLOCK_DIR)/eco.tcl
 
-# A hold miss left after routing is mended on the extracted wires, up to the
-# block's margin. Only new and resized cells may move, and only the nets
+# Routed clock leaves can come out slower than the tree builder aimed at,
+# where their nets detour round crowded rows. A leaf driver whose output slew
+# at the slow corner exceeds the block's clock_leaf_slew (ps) takes the
+# strongest clock buffer of the tree's list. A hold miss left after routing
+# is mended on the extracted wires, up to the block's margin. Legalizing
+# moves the changed cells and their nearest neighbours, and only the nets
 # whose pins changed or moved are routed again.
 set block [ord::get_db_block]
 set before {}
@@ -33,22 +37,37 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-if {[worst_slack -min -scene slow] < 0 || [worst_slack -min -scene fast] < 0} {
-    remove_fillers
-    global_route -start_incremental
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+set changed 0
+
+if {[info exists clock_leaf_slew]} {
+    set strongest [lindex $clock_leaf_buffers end]
+    set upsized 0
+    foreach cell [get_cells clkbuf_*] {
+        set output [get_pins -of_objects $cell -filter "direction==output"]
+        set slew [get_property $output slew_max]
+        if {$slew > $clock_leaf_slew && [get_property $cell ref_name] ne $strongest} {
+            puts "flow: [get_full_name $cell] drives [format %.1f $slew] ps, now $strongest"
+            replace_cell $cell $strongest
+            incr upsized
         }
     }
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
+    if {$upsized} {
+        set changed 1
     }
+}
 
+if {[worst_slack -min -scene slow] < 0 || [worst_slack -min -scene fast] < 0} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+    set changed 1
+}
+
+if {$changed} {
+    remove_fillers
+    global_route -start_incremental
+    detailed_placement
+}
+
+if {$changed} {
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -56,7 +75,7 @@ if {[worst_slack -min -scene slow] < 0 || [worst_slack -min -scene fast] < 0} {
         if {![dict exists $before $name] || [dict get $before $name] ne $now} {
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
                     dict set touched [$net getName] $net
                 }
             }
@@ -68,7 +87,7 @@ if {[worst_slack -min -scene slow] < 0 || [worst_slack -min -scene fast] < 0} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "flow: [dict size $touched] nets routed again after the hold change"
+    puts "flow: [dict size $touched] nets routed again after the change"
 
     set congestion $::env(REPORTS_DIR)/eco_congestion.rpt
     file delete $congestion

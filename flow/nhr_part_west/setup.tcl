@@ -40,6 +40,13 @@ set place_density 0.62
 set setup_margin 0
 set hold_margin  10
 
+# The change stage gives a clock leaf driver the strongest buffer of the
+# list where its routed output slew at the slow corner passes 80 ps. The
+# typical corner reads about two thirds of the slow one, so this keeps the
+# clock slew there under the 60 ps limit.
+set clock_leaf_slew    80
+set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+
 # --------------------------------------------------------------------------
 # Fill
 # --------------------------------------------------------------------------

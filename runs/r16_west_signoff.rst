@@ -8,7 +8,8 @@ r16 and r17 nhr_part_west sign-off
 ==================================
 
 The first whole sign-off run of the west partition, on commit 18b6ba5,
-passed every check but one::
+passed every check but one (its other figures were not kept, since the
+second run wrote to the same folder)::
 
    FAIL  clocks       12 of 15 items passed, 517 s
          fail slew/func/TT: 72.334 ps (at most 60), u_pipe.u_flow_hash.hash_q[16]$_DFF_P_/CLK;

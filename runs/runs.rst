@@ -33,6 +33,6 @@ r12  nhr_part_south ef397c0  detailed route    +15.9     0        +6.6      0   
 r13  nhr_part_west  ef397c0  change stage      +10.3     0        +12.3     0         0     13,554, 55.6%
 r14  nhr_part_south ef397c0  sign-off, whole   +24.0     0        +2.5      0         0     13,526, sign-off FAIL
 r15  nhr_part_south 18b6ba5  sign-off, whole   +29.9     0        +3.6      0         0     13,526, SIGNOFF PASS
-r16  nhr_part_west  18b6ba5  sign-off, whole   +14.4     0        +9.1      0         0     13,554, sign-off FAIL
-r17  nhr_part_west  fbbd9edsign-off, whole   +14.6     0        +9.6      0         0     13,554, SIGNOFF PASS
+r16  nhr_part_west  18b6ba5  sign-off, whole   --        --       --        0         0     13,554, sign-off FAIL
+r17  nhr_part_west  fbbd9ed  sign-off, whole   +14.6     0        +9.6      0         0     13,554, SIGNOFF PASS
 ==== ============== ======== ================= ========= ======== ========= ========= ===== =========================

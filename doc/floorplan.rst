@@ -201,7 +201,28 @@ repair after the tree added 5,875 hold buffers, 4,959 of them on
 descriptor inputs, which run straight into the partitions. With LVT
 buffers it added 2,753 on the same placement. The tree is built with a 30 ps skew target, the constraints are read
 again once the tree is marked as built, and setup and hold are repaired at
-both corners with a hold margin of 10 ps.
+both corners.
+
+The builder balances each partition pin against the latest register clock
+of the view, and the partition's registers spread over about 60 ps below
+it. At the top, the registers that matter are those at the partition
+ports. A descriptor input holds when they clock early enough against the
+mean of the top's registers, and a header output holds when they clock
+late enough. At the fast corner the window between the two is only 30 to
+40 ps wide, and the views' port timing gives it, with the clock latency of
+exactly these registers. After the tree, and again on the global routes,
+each partition pin is therefore moved until the worst hold slack of its
+descriptor inputs equals that of its header outputs at the fast corner.
+A pin is first moved one level up the tree where its own buffer drives
+nothing else, and is then delayed by BUFx4 buffers of about 18 ps each.
+The tree builder ignores a clock latency set on a pin, so the delay is
+made of cells.
+
+Delaying every partition pin until the middle of its view's clock latency
+met the mean of the top's registers was tried first. It asked for about
+25 ps at the slow corner and left 2,230 descriptor inputs under the hold
+margin, because the registers at the descriptor pins clock late within a
+partition.
 
 7 Routing
 =========
@@ -218,6 +239,13 @@ neighbours, which no limit asks for, and the strip then overflowed by
 14,276 tracks. With that part of the repair turned off it found no net
 over a slew, capacitance or fanout limit. Setup and hold are still
 repaired on the global routes.
+
+Hold is repaired with a margin just below zero (-0.001 ps), which has the
+repair mend only the ends that miss hold. At a margin of zero or more it
+also pads ends that meet hold narrowly. On the global routes a single end
+0.05 ps short then took 2,537 buffers, and a 10 ps margin took 4,885
+buffers for 429 ends, and both overflowed the strips. The change stage
+mends, on extracted wires, what routing leaves.
 
 8 Power grid and bumps
 ======================
@@ -255,6 +283,15 @@ and more. The vias use cut pitches of 0.078 um (M6 to M8) and 0.114 um
 (M8 to M9), which keep them inside the V6 to V8 spacing rules. M8 and M9
 are given 10.0 ohm/um at their 0.04 um minimum width, which is M7's
 0.401 ohm a square, because the platform leaves them without resistance.
+
+The first M5 pair stands 0.6 um in from the west edge. There it feeds the
+short rows of the short arm's input buffer band, and the M4 landings of its
+via stacks keep 0.3 um from the ends of the descriptor pins. The pair that
+feeds the short arm's inner margin then falls 0.23 um short of the header
+pins on the inner edge. With the pair 0.3 um in, the landings stood 8 nm
+from the descriptor pins and left 880 router violations, and with it
+0.9 um in, the inner pair's VSS landings lay on the header pins and left
+688.
 
 The bump plan script reads the die outline from the floorplan and writes
 the bump list (``bumps.csv``), the list for the grid (``bumps.tcl``) and
@@ -320,80 +357,86 @@ partition, 7.5 mV below the supply at the typical corner.
 10 Results
 ==========
 
-The top was last built with both partitions' views from their routed
-layouts. The figures are given in the following table. They rest on
-abstracts of the partitions and are estimates.
+The top was last built through routing, the change stage and the GDS with
+both partitions' views from their routed layouts. The figures are given in
+the following table. They rest on abstracts of the partitions and are
+estimates.
 
 +--------------------------------------------+------------------------------+
 | Figure                                     | Value                        |
 +============================================+==============================+
-| Top cells after synthesis                  | 4,168 (2,071 registers)      |
+| Top cells after synthesis                  | 4,167 (2,071 registers)      |
 +--------------------------------------------+------------------------------+
 | Port buffers                               | 2,730 inputs, 4,395 outputs  |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after placement    | +81.1 ps (TNS 0)             |
+| Setup WNS, slow corner, after placement    | +65.3 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after the tree     | +35.2 ps (TNS 0)             |
+| Setup WNS, slow corner, after the tree     | -3.5 ps (TNS -3.5 ps)        |
 +--------------------------------------------+------------------------------+
-| Hold WNS, fast corner, after the tree      | +9.2 ps, 258 hold buffers    |
+| Hold buffers after the tree, on global     | 79, 4 and 1,080              |
+| routes and in the change stage             |                              |
 +--------------------------------------------+------------------------------+
-| Register clock arrival, slow corner        | 522 to 648 ps, mean of the   |
-|                                            | top's registers 603 ps       |
+| Global route overflow, every step          | 0                            |
 +--------------------------------------------+------------------------------+
-| Register clock arrival, fast corner        | 330 to 401 ps, mean 372 ps   |
+| Router violations, routing and change      | 0 and 0                      |
+| stage                                      |                              |
 +--------------------------------------------+------------------------------+
-| Widest channel                             | 11.988 um                    |
+| Setup WNS, slow corner, final              | +24.2 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| SLVT share, every level                    | 0%                           |
+| Hold WNS, final, slow and fast corner      | +23.6 ps and +2.4 ps         |
 +--------------------------------------------+------------------------------+
-
-The register arrivals count each partition's registers at its clock pin
-plus its view's latency. The tree does not reach its 30 ps target against
-the partitions: the registers of pipe 0, next to the elbow, are clocked
-81 ps before the mean of the top's registers at the slow corner. The
-descriptor inputs and header outputs run straight between the ports and
-the partitions against port budgets that count from that mean, so their
-setup and hold windows shrink by such offsets. On global routes the clock
-wires add to the spread, and the hold repair there added 6,645 buffers,
-most of them in the inner margins, after which the global route asked up
-to 613% of what detailed routing can fill near pipe 7's header pins. The
-top is not routed yet. Runs with the earlier views added 3,311 to 6,872
-hold buffers at the same step.
-
-A detailed route of an earlier tree, without the repairs on global
-routes, left 20,030 violations after four rounds, which are given in the
-following table.
-
-+--------------------------------------------+------------------------------+
-| Place                                      | Violations                   |
-+============================================+==============================+
-| Header pins of the long arm, against the   | 4,706                        |
-| partitions                                 |                              |
-+--------------------------------------------+------------------------------+
-| Header wires of the long arm               | 6,989                        |
-+--------------------------------------------+------------------------------+
-| Descriptor pins of the long arm, against   | 1,685                        |
-| the partitions                             |                              |
-+--------------------------------------------+------------------------------+
-| Elsewhere                                  | 5,520                        |
-+--------------------------------------------+------------------------------+
-| Strips                                     | 1,127                        |
+| Utilization, final                         | 36.8%, 19,205 cells          |
 +--------------------------------------------+------------------------------+
 
-The partitions' abstracts block M1 to M6 from 0.023 um below to 0.023 um
-above their outlines, so every pin on a partition's north or south edge
-lies under its obstruction, and each header pin of the long arm gave an
-M5 short against it. The short arm's pins, on the east and west edges,
-gave none. The header pins' spacing to the notch, which took 8,720
-violations while the pins touched the inner edges, gave none once they
-stood 0.096 um inside them.
+Three faults of the earlier rounds were mended. The partitions' abstracts
+blocked M1 to M6 from 0.023 um below to 0.023 um above their outlines, so
+every pin on a partition's north or south edge lay under its obstruction.
+A detailed route then left 20,030 violations, most of them at the long
+arm's header and descriptor pins. The views are now written with their
+obstructions cut back to the outlines. The 880 violations that were left
+lay in the short arm's input buffer band, between the descriptor pins and
+the first M5 pair (section 8). The hold repair on global routes added 3,311
+to 6,872 buffers, most of them in the inner margins, and the global route
+then asked up to 613% of what detailed routing can fill near pipe 7's
+header pins. With the partition clock pins set between their port hold
+limits (section 6) and the repair mending only the ends that miss
+(section 7), it added 4.
 
-With copies of the abstracts whose obstructions end at the outlines, the
-same flow through the tree and a detailed route of twelve rounds left 880
-violations, all in the short arm's input buffer band. There the M4
-descriptor wires meet the via stacks from the rails up to the first pair
-of M5 straps, 0.3 um in from the west edge, which alone feed the band's
-short rows (M4 spacing, end-of-line and corner rules).
+The hold slack of each partition's ports at the fast corner is given in
+the following table, on extracted wires of the final layout. The change
+stage mended the descriptor inputs of the west partitions with one buffer
+each. On global routes they had read 12 to 20 ps and the header outputs 5
+to 13 ps, and on extracted wires every partition reads its registers 2 to
+30 ps later against the mean of the top's registers, the west ones most.
+
++-----------+---------------------------+---------------------------+
+| Partition | Descriptor inputs (ps)    | Header outputs (ps)       |
++===========+===========================+===========================+
+| pipe 0    | +2.9                      | +35.1                     |
++-----------+---------------------------+---------------------------+
+| pipe 1    | +2.4                      | +41.5                     |
++-----------+---------------------------+---------------------------+
+| pipe 2    | +8.2                      | +26.0                     |
++-----------+---------------------------+---------------------------+
+| pipe 3    | +3.6                      | +29.1                     |
++-----------+---------------------------+---------------------------+
+| pipe 4    | +4.6                      | +27.4                     |
++-----------+---------------------------+---------------------------+
+| pipe 5    | +2.9                      | +41.3                     |
++-----------+---------------------------+---------------------------+
+| pipe 6    | +3.4                      | +47.3                     |
++-----------+---------------------------+---------------------------+
+| pipe 7    | +3.5                      | +38.6                     |
++-----------+---------------------------+---------------------------+
+
+The sign-off checks of slack, electrical limits, clocks and crossings
+were run on this layout alone. Electrical limits (19 items) and crossings
+(8 items) passed. Slack failed on one endpoint in every mode at the fast
+corner, where ``desc_data[1053]`` into pipe 3 misses hold by 0.016 ps,
+which the layout's own extraction read as +3.6 ps. Timing across the
+levels, on the routed netlists of the top and both partitions, met setup
+and hold in all three modes at both corners, with setup at least +18.7 ps
+(mbist, slow corner) and hold at least +3.6 ps (func, fast corner).
 
 11 Checks across the levels
 ===========================

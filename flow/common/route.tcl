@@ -48,6 +48,14 @@ if {$repair_on_routes} {
 }
 
 estimate_parasitics -global_routing
+
+# A block may adjust its clock tree on the global routes ahead of the
+# repair (route_tree_script in its setup.tcl).
+if {[info exists route_tree_script]} {
+    source $route_tree_script
+    estimate_parasitics -global_routing
+}
+
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental

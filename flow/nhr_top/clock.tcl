@@ -20,3 +20,7 @@ set sram_clock_pin  clk
 # to register latency from the views (max_clock_tree_path) and aims to give
 # the top's own registers the same arrival.
 set tree_sink_masters {nhr_part_south nhr_part_west}
+
+# Each partition pin is set after the tree, between the hold limits of its
+# descriptor and header ports.
+set tree_script $::env(BLOCK_DIR)/partition_clock.tcl

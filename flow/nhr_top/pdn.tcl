@@ -36,13 +36,17 @@ set vdd_y       [expr {fmod($bump_origin_y - $strap_pitch / 4.0, $strap_pitch)}]
 # Rails on M1 and M2 and straps on M5 and M6 as in the partitions, for the
 # top's own cells. M7 reaches the partitions' M6 pins; M8 and M9 spread
 # the bump current. The short rows of the short arm's buffer bands are fed
-# only by the M5 straps that cross them: the first pair, 0.3 um in from the
-# west edge, and for the inner margin the pair that falls in its 3 um of
-# rows, so a new outline must still put a pair there.
+# only by the M5 straps that cross them: the first pair, 0.6 um in from the
+# west edge, and for the inner margin the pair that falls in its 2 um of
+# rows, so a new outline must still put a pair there. The M4 landings of
+# their via stacks must stay clear of the short arm's M4 pins at both
+# edges. With the first pair 0.3 um in, they stood 8 nm from the ends of
+# the descriptor pins and gave 880 router violations, and 0.9 um in put
+# the inner pair's VSS landings on the header pins (688 violations).
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.600
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $top_spacing \

@@ -39,6 +39,11 @@ set route_adjustment 0.05
 # of it off, it found no net over a slew, capacitance or fanout limit.
 set repair_on_routes 0
 
+# The partition clock pins are set again on the global routes, which put the
+# west partitions' registers 40 ps earlier against the top's own than the
+# placement's estimate did.
+set route_tree_script $::env(BLOCK_DIR)/partition_clock.tcl
+
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------
@@ -51,8 +56,12 @@ set place_density 0.60
 # Timing repair
 # --------------------------------------------------------------------------
 
+# A hold margin below zero has the repair mend only the ends that miss
+# hold. At zero and above it also pads ends that meet it narrowly, and on
+# global routes one end 0.05 ps short then took 2,537 buffers, at 10 ps
+# 429 ends took 4,885, and both overflowed the strips.
 set setup_margin 0
-set hold_margin  10
+set hold_margin  -0.001
 
 # --------------------------------------------------------------------------
 # Scan

@@ -35,4 +35,5 @@ r14  nhr_part_south ef397c0  sign-off, whole   +24.0     0        +2.5      0   
 r15  nhr_part_south 18b6ba5  sign-off, whole   +29.9     0        +3.6      0         0     13,526, SIGNOFF PASS
 r16  nhr_part_west  18b6ba5  sign-off, whole   --        --       --        0         0     13,554, sign-off FAIL
 r17  nhr_part_west  fbbd9ed  sign-off, whole   +14.6     0        +9.6      0         0     13,554, SIGNOFF PASS
+r18  nhr_top        d1fa270  detailed route    +24.2     0        +2.4      0         0     171,988, 36.8%
 ==== ============== ======== ================= ========= ======== ========= ========= ===== =========================

@@ -37,37 +37,46 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-set changed 0
-
+# The leaf drivers to change and the hold need are read first. Fillers
+# leave the rows only where something changes, so that the changed and new
+# cells find room and an unchanged block keeps its routed layout.
+set leaves {}
 if {[info exists clock_leaf_slew]} {
     set strongest [lindex $clock_leaf_buffers end]
-    set upsized 0
     foreach cell [get_cells clkbuf_*] {
         set output [get_pins -of_objects $cell -filter "direction==output"]
         set slew [get_property $output slew_max]
         if {$slew > $clock_leaf_slew && [get_property $cell ref_name] ne $strongest} {
             puts "flow: [get_full_name $cell] drives [format %.1f $slew] ps, now $strongest"
-            replace_cell $cell $strongest
-            incr upsized
+            lappend leaves $cell
         }
     }
-    if {$upsized} {
-        set changed 1
-    }
 }
 
-if {[worst_slack -min -scene slow] < 0 || [worst_slack -min -scene fast] < 0} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-    set changed 1
+# A block may ask the change stage for hold slack of at least
+# eco_hold_margin (ps), where sign-off's own extraction reads a few ps
+# worse than the flow's.
+if {![info exists eco_hold_margin]} {
+    set eco_hold_margin 0
 }
+set hold_need [expr {[worst_slack -min -scene slow] < $eco_hold_margin \
+                  || [worst_slack -min -scene fast] < $eco_hold_margin}]
 
+set changed [expr {[llength $leaves] > 0 || $hold_need}]
 if {$changed} {
     remove_fillers
-    global_route -start_incremental
-    detailed_placement
+}
+foreach cell $leaves {
+    replace_cell $cell $strongest
+}
+if {$hold_need} {
+    repair_timing -hold -hold_margin [expr {max($hold_margin, $eco_hold_margin)}] -setup_margin $setup_margin
 }
 
 if {$changed} {
+    global_route -start_incremental
+    detailed_placement
+
     set touched {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -5,6 +5,10 @@
 include = ["signoff/nhr_top.limits.toml", "signoff/nhr_top.bumps.toml"]
 design  = "designs/nhr_top.json"
 
+# The top reads a 180 MB DEF with its fill, so every tool gets three times
+# its usual time.
+patience = 3
+
 [files]
 synth = "build/nhr_top/synth.v"
 def   = "build/nhr_top/final.def"

@@ -34,11 +34,16 @@ ci-flow:
 # run of its own, partitions first, and each partition's scan shift
 # simulation. Every level runs even where one before it failed; the target
 # fails at the end if any did. SIGNOFF_TOP names the targets that build,
-# sign off and check the top level once its flow reaches GDS.
+# sign off and check the top level, after the partitions whose views and
+# sign-off reports it reads.
 PARTITIONS     := nhr_part_south nhr_part_west
-SIGNOFF_TOP    ?=
+SIGNOFF_TOP    ?= final-nhr_top signoff-nhr_top channels-nhr_top slvt-nhr_top \
+                  utilization-nhr_top ir-sum-nhr_top flat-timing-nhr_top
 
-.PHONY: signoff
+.PHONY: signoff signoff-nhr_top
+
+signoff-nhr_top:
+	signoff run signoff/nhr_top.toml -j $(THREADS) --out build/signoff/nhr_top
 
 signoff:
 	status=0; \

@@ -32,7 +32,10 @@ step() {
 # Function
 # ==========================================================================
 
-for level in nhr_top nhr_part_south nhr_part_west; do
+# Coverage and mutants run once, at the top, whose bench and RTL hold every
+# module; the partition levels check their own descriptions and benches.
+step function_nhr_top signoff run signoff/nhr_top.toml --only lock,design,bench,coverage,mutants --out "$OUT/function_nhr_top"
+for level in nhr_part_south nhr_part_west; do
   step "function_$level" signoff run signoff/$level.toml --only lock,design,bench --out "$OUT/function_$level"
 done
 

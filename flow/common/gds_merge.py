@@ -56,5 +56,9 @@ if missing:
 # Result
 # --------------------------------------------------------------------------
 
-layout.write(gds_file)
+# No time stamps, so that the same layout always gives the same file and a
+# rebuild keeps the sign-off of its level.
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+layout.write(gds_file, save_options)
 print("gds_merge: %s, %d cells" % (gds_file, len(top.called_cells()) + 1))

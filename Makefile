@@ -457,6 +457,17 @@ FLAT_TIMER     := sta -no_init -no_splash -threads $(THREADS) -exit
 FLAT_MODES     := func shift mbist
 FLAT_LIBS_slow := $(call cell_libs,SS) $(PART_SRAM_LIBS)
 FLAT_LIBS_fast := $(call cell_libs,FF) $(PART_SRAM_LIBS)
+FLAT_DESIGN    := flow/common/flat_design.tcl
+FLAT_PART_NETLISTS := $(foreach b,$(BLOCKS),build/$(b)/final.v)
+FLAT_PART_SPEFS    := $(foreach b,$(BLOCKS),$(b) build/$(b)/final.spef)
+FLAT_SDCS      := $(FLAT_MODES:%=sdc/$(DESIGN)_%.sdc)
+
+# The change stage times the routed top flat with the partitions' final
+# netlists and mends hold across the levels.
+export FLAT_TIMER FLAT_MODES FLAT_LIBS_slow FLAT_LIBS_fast FLAT_DESIGN
+export FLAT_PART_NETLISTS FLAT_PART_SPEFS
+ECO_TCL        += flow/nhr_top/flat_hold.tcl $(FLAT_DESIGN) $(FLAT_SDCS) \
+                  $(FLAT_PART_NETLISTS) $(filter %.spef,$(FLAT_PART_SPEFS))
 
 flat-timing:
 	@mkdir -p $(FLAT) $(LOGS)
@@ -465,8 +476,8 @@ flat-timing:
 	  for corner in slow fast; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_SDC=sdc/$(DESIGN)_$$mode.sdc \
 	    FLAT_LIBS="$$( [ $$corner = slow ] && echo '$(FLAT_LIBS_slow)' || echo '$(FLAT_LIBS_fast)' )" \
-	    FLAT_NETLISTS="$(BUILD)/final.v $(foreach b,$(BLOCKS),build/$(b)/final.v)" \
-	    FLAT_SPEFS="$(BUILD)/final.spef $(foreach b,$(BLOCKS),$(b) build/$(b)/final.spef)" \
+	    FLAT_NETLISTS="$(BUILD)/final.v $(FLAT_PART_NETLISTS)" \
+	    FLAT_SPEFS="$(BUILD)/final.spef $(FLAT_PART_SPEFS)" \
 	    FLAT_SUMMARY=$(FLAT)/$${mode}_$$corner.txt \
 	    $(FLAT_TIMER) scripts/flat_timing.tcl 2>&1 | tee $(LOGS)/flat_$${mode}_$$corner.log; \
 	  done; \

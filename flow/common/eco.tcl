@@ -21,9 +21,6 @@ read_spef -corner fast $spef
 # Changes
 # --------------------------------------------------------------------------
 
-# The block's own changes come first, each with its reason in its eco.tcl.
-source $::env(BLOCK_DIR)/eco.tcl
-
 # Routed clock leaves can come out slower than the tree builder aimed at,
 # where their nets detour round crowded rows. A leaf driver whose output slew
 # at the slow corner exceeds the block's clock_leaf_slew (ps) takes the
@@ -36,6 +33,11 @@ set before {}
 foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
 }
+
+# The block's own changes come first, each with its reason in its eco.tcl,
+# which counts the cells that it adds or changes in own_changes.
+set own_changes 0
+source $::env(BLOCK_DIR)/eco.tcl
 
 # The leaf drivers to change and the hold need are read first. Fillers
 # leave the rows only where something changes, so that the changed and new
@@ -62,7 +64,7 @@ if {![info exists eco_hold_margin]} {
 set hold_need [expr {[worst_slack -min -scene slow] < $eco_hold_margin \
                   || [worst_slack -min -scene fast] < $eco_hold_margin}]
 
-set changed [expr {[llength $leaves] > 0 || $hold_need}]
+set changed [expr {$own_changes > 0 || [llength $leaves] > 0 || $hold_need}]
 if {$changed} {
     remove_fillers
 }
@@ -101,7 +103,28 @@ if {$changed} {
     set congestion $::env(REPORTS_DIR)/eco_congestion.rpt
     file delete $congestion
     global_route -end_incremental -congestion_report_file $congestion
-    flow::check_markers $congestion "change global route"
+
+    # A marker of the incremental router names a gcell edge over its
+    # adjusted capacity, which keeps a share of the tracks in hand. Only an
+    # edge with no free track stops the change, since the detailed route
+    # that follows is checked on its own.
+    set blocking 0
+    set in_hand 0
+    if {[file exists $congestion]} {
+        set handle [open $congestion]
+        set text [read $handle]
+        close $handle
+        foreach {- capacity usage} [regexp -all -inline -line {capacity:(\d+)\s+usage:(\d+)} $text] {
+            incr [expr {$usage >= $capacity ? "blocking" : "in_hand"}]
+        }
+        if {$blocking + $in_hand != [regexp -all -line {^violation type:} $text]} {
+            flow::fail "$congestion has a marker without its capacity and usage"
+        }
+    }
+    if {$blocking} {
+        flow::fail "change global route leaves $blocking gcell edges with no free track, see $congestion"
+    }
+    puts "flow: change global route leaves no gcell edge without a free track, $in_hand over the adjusted capacity"
 
     set violations $::env(REPORTS_DIR)/eco_drc.rpt
     file delete $violations

@@ -34,11 +34,11 @@ ci-flow:
 # run of its own, partitions first, and each partition's scan shift
 # simulation. Every level runs even where one before it failed; the target
 # fails at the end if any did. SIGNOFF_TOP names the targets that build,
-# sign off and check the top level, after the partitions whose views and
-# sign-off reports it reads.
+# sign off and check the top level, after the partitions whose views,
+# netlists and sign-off reports it reads.
 PARTITIONS     := nhr_part_south nhr_part_west
-SIGNOFF_TOP    ?= final-nhr_top signoff-nhr_top channels-nhr_top slvt-nhr_top \
-                  utilization-nhr_top ir-sum-nhr_top flat-timing-nhr_top
+SIGNOFF_TOP    ?= final-nhr_top signoff-nhr_top scan-sim-nhr_top channels-nhr_top \
+                  slvt-nhr_top utilization-nhr_top ir-sum-nhr_top flat-timing-nhr_top
 
 .PHONY: signoff signoff-nhr_top
 
@@ -335,10 +335,15 @@ SRAM_MODELS    := $(foreach sram,$(SRAMS),models/$(sram).sv)
 
 .PHONY: scan-sim
 
+# The top's partition chains run through the partitions' final netlists.
+SCAN_BLOCKS    := $(foreach b,$(BLOCKS),$(b)=build/$(b)/final.v)
+SCAN_MACROS    := $(SRAM_MODELS) $(if $(BLOCKS),$(foreach sram,$(PART_SRAMS),models/$(sram).sv))
+
 scan-sim: $(SCAN_NETLIST) scripts/scan_shift.py
 	@mkdir -p $(SCAN_DIR) $(LOGS)
 	python3 scripts/scan_shift.py --netlist $(SCAN_NETLIST) --top $(DESIGN) --cell-models $(CELL_MODELS) \
-	  --macro-models $(SRAM_MODELS) --out $(SCAN_DIR) 2>&1 | tee $(LOGS)/scan_sim.log
+	  --macro-models $(SCAN_MACROS) $(if $(SCAN_BLOCKS),--block $(SCAN_BLOCKS)) --out $(SCAN_DIR) \
+	  2>&1 | tee $(LOGS)/scan_sim.log
 	cd $(SCAN_DIR) && $(SIM_NETLIST_RUN) -f files.f --top nhr_scan_tb 2>&1 | tee -a $(abspath $(LOGS))/scan_sim.log
 
 # --------------------------------------------------------------------------

@@ -30,7 +30,22 @@ def net_name(text):
     return text
 
 
-def read_netlist(path, top):
+def connections(text):
+    pins = {}
+    for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", text):
+        if net.startswith("{"):
+            bits = [net_name(bit) for bit in net.strip("{}").split(",")]
+            for index, bit in enumerate(bits):
+                pins[f"{pin}[{len(bits) - 1 - index}]"] = bit
+        else:
+            pins[pin] = net_name(net)
+    return pins
+
+
+# Hardened blocks are instances whose master is in blocks, a dict of their
+# outputs; a chain runs through them by their scan ports.
+def read_netlist(path, top, blocks=None):
+    blocks = blocks or {}
     text = Path(path).read_text()
     text = re.sub(r"//[^\n]*", "", text)
     match = re.search(rf"\bmodule\s+{re.escape(top)}\b(.*?)\bendmodule", text, re.S)
@@ -49,18 +64,32 @@ def read_netlist(path, top):
         statement = statement.strip()
         assign = re.match(r"assign\s+(\S+)\s*=\s*(\S+)$", statement)
         if assign:
-            drivers[net_name(assign.group(1))] = ("assign", "assign", {"A": net_name(assign.group(2))})
+            drivers[net_name(assign.group(1))] = ("assign", "assign", {"A": net_name(assign.group(2))}, "Y")
             continue
         instance = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
         if not instance or instance.group(1) in ("input", "output", "wire", "module"):
             continue
-        cell, name, connections = instance.groups()
-        pins = {pin: net_name(net) for pin, net in re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", connections)}
+        cell, name, text_pins = instance.groups()
+        pins = connections(text_pins)
         cells[name] = cell
+        outputs = blocks.get(cell, OUTPUT_PINS)
         for pin, net in pins.items():
-            if pin in OUTPUT_PINS and net:
-                drivers[net] = (name, cell, pins)
+            if pin in outputs and net:
+                drivers[net] = (name, cell, pins, pin)
     return ports, drivers, cells
+
+
+def bus_outputs(ports):
+    outputs = set()
+    for name, (direction, width) in ports.items():
+        if direction != "output":
+            continue
+        if width:
+            high, low = map(int, re.findall(r"\d+", width))
+            outputs.update(f"{name}[{bit}]" for bit in range(low, high + 1))
+        else:
+            outputs.add(name)
+    return outputs
 
 
 # --------------------------------------------------------------------------
@@ -68,16 +97,29 @@ def read_netlist(path, top):
 # --------------------------------------------------------------------------
 
 # Walks back from scan_out[c] to scan_in[c]: through scan flops by SI,
-# through buffers and inverters by A, and nothing else.
-def trace_chain(drivers, chain):
+# through buffers and inverters by A, through a hardened block from its
+# scan_out[k] to its scan_in[k] along the block's own chain k, and nothing
+# else. Returns the flops, the parity of the inversions and the blocks.
+def trace_chain(drivers, chain, blocks=None, label=""):
+    blocks = blocks or {}
+    label = label or f"chain {chain}"
     net = f"scan_out[{chain}]"
     flops = 0
     inversions = 0
+    passed = []
     while net != f"scan_in[{chain}]":
         if net not in drivers:
-            fail(f"chain {chain}: net {net} has no driver on the way to scan_in[{chain}]")
-        name, cell, pins = drivers[net]
-        if cell == "assign" or BUFFERS.match(cell):
+            fail(f"{label}: net {net} has no driver on the way to scan_in[{chain}]")
+        name, cell, pins, pin = drivers[net]
+        block_chain = re.fullmatch(r"scan_out\[(\d+)\]", pin)
+        if cell in blocks and block_chain:
+            inner = int(block_chain.group(1))
+            inner_flops, inner_invert, _ = trace_chain(blocks[cell], inner, label=f"{label}: {name} chain {inner}")
+            flops += inner_flops
+            inversions += inner_invert
+            passed.append(cell)
+            net = pins.get(f"scan_in[{inner}]", "")
+        elif cell == "assign" or BUFFERS.match(cell):
             net = pins["A"]
         elif INVERTERS.match(cell):
             inversions += 1
@@ -87,10 +129,10 @@ def trace_chain(drivers, chain):
             inversions += 1
             net = pins.get("SI", "")
         else:
-            fail(f"chain {chain}: passes through {name} ({cell})")
-        if flops > 100000:
-            fail(f"chain {chain}: loops")
-    return flops, inversions % 2
+            fail(f"{label}: passes through {name} ({cell})")
+        if flops > 1000000:
+            fail(f"{label}: loops")
+    return flops, inversions % 2, tuple(passed)
 
 
 # --------------------------------------------------------------------------
@@ -219,12 +261,29 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--cell-models", required=True)
     parser.add_argument("--macro-models", nargs="*", default=[])
+    parser.add_argument("--block", nargs="*", default=[], metavar="MASTER=NETLIST",
+                        help="hardened blocks whose own chains the top's chains run through")
     parser.add_argument("--out", required=True)
     options = parser.parse_args()
 
     out_dir = Path(options.out)
     out_dir.mkdir(parents=True, exist_ok=True)
-    ports, drivers, cells = read_netlist(options.netlist, options.top)
+
+    block_drivers = {}
+    block_outputs = {}
+    block_flops = {}
+    block_files = []
+    flavours = set()
+    for entry in options.block:
+        master, _, path = entry.partition("=")
+        block_ports, drivers, block_cells = read_netlist(path, master)
+        block_drivers[master] = drivers
+        block_outputs[master] = bus_outputs(block_ports)
+        block_flops[master] = sum(1 for cell in block_cells.values() if SCAN_FLOPS.match(cell))
+        flavours |= {cell.rsplit("_", 1)[1] for cell in block_cells.values() if "_ASAP7_75t_" in cell}
+        block_files.append(str(Path(path).resolve()))
+
+    ports, drivers, cells = read_netlist(options.netlist, options.top, block_outputs)
 
     if "scan_out" not in ports or not ports["scan_out"][1]:
         fail(f"{options.top} has no scan_out bus")
@@ -233,23 +292,33 @@ def main():
 
     lengths = []
     inverts = []
+    kinds = {}
     for chain in chains:
-        flops, invert = trace_chain(drivers, chain)
+        flops, invert, passed = trace_chain(drivers, chain, block_drivers)
         lengths.append(flops)
         inverts.append(invert)
-        print(f"chain {chain}: {flops} scan flops, {'inverting' if invert else 'not inverting'}")
+        kinds.setdefault(passed, []).append(flops)
+        through = f", through {', '.join(passed)}" if passed else ""
+        print(f"chain {chain}: {flops} scan flops, {'inverting' if invert else 'not inverting'}{through}")
 
     scan_flops = sum(1 for cell in cells.values() if SCAN_FLOPS.match(cell))
+    scan_flops += sum(block_flops[cell] for cell in cells.values() if cell in block_flops)
     if sum(lengths) != scan_flops:
         fail(f"the chains hold {sum(lengths)} of the {scan_flops} scan flops")
-    spread = (max(lengths) - min(lengths)) / max(lengths)
-    if spread > BALANCE:
-        fail(f"chain lengths {lengths} differ by {100 * spread:.2f} %, more than {100 * BALANCE:.0f} %")
-    print(f"chains: {len(lengths)} holding all {scan_flops} scan flops, lengths within {100 * spread:.2f} %")
 
-    flavours = {cell.rsplit("_", 1)[1] for cell in cells.values() if "_ASAP7_75t_" in cell}
+    # Chains through the same blocks are balanced against each other.
+    for passed, group in kinds.items():
+        spread = (max(group) - min(group)) / max(group)
+        name = ", ".join(passed) if passed else "own flops only"
+        if spread > BALANCE:
+            fail(f"chain lengths {group} ({name}) differ by {100 * spread:.2f} %, more than {100 * BALANCE:.0f} %")
+        print(f"chains ({name}): {len(group)}, lengths within {100 * spread:.2f} %")
+    print(f"chains: {len(lengths)} holding all {scan_flops} scan flops")
+
+    flavours |= {cell.rsplit("_", 1)[1] for cell in cells.values() if "_ASAP7_75t_" in cell}
     files = cell_models(options.cell_models, out_dir, flavours)
     files += [str(Path(model).resolve()) for model in options.macro_models]
+    files += block_files
     files += [str(Path(options.netlist).resolve()), str((out_dir / "nhr_scan_tb.sv").resolve())]
     (out_dir / "nhr_scan_tb.sv").write_text(testbench(options.top, ports, lengths, inverts))
     (out_dir / "files.f").write_text("\n".join(files) + "\n")

@@ -244,8 +244,19 @@ Hold is repaired with a margin just below zero (-0.001 ps), which has the
 repair mend only the ends that miss hold. At a margin of zero or more it
 also pads ends that meet hold narrowly. On the global routes a single end
 0.05 ps short then took 2,537 buffers, and a 10 ps margin took 4,885
-buffers for 429 ends, and both overflowed the strips. The change stage
-mends, on extracted wires, what routing leaves.
+buffers for 429 ends, and both overflowed the strips.
+
+The change stage works on extracted wires and puts delay cells (BUFx2)
+in front of a pin instead of padding. The top's own timing counts port
+budgets from the mean clock arrival of the top's registers, and flat
+timing counts them from the mean of every register, partitions' included,
+which lies about 40 ps earlier at the slow corner. The change stage
+therefore times the routed top flat with both partitions' final netlists
+in every mode at both corners, and every path under 3 ps of hold gets
+delay cells in front of the partition pin or top register pin that it
+enters. Every end under 3 ps in the top's own timing gets one as well,
+since sign-off's extraction read hold up to 3.6 ps worse than the flow's.
+The repair then mends only real misses. Run r21 records the diagnosis.
 
 8 Power grid and bumps
 ======================
@@ -357,36 +368,46 @@ partition, 7.5 mV below the supply at the typical corner.
 10 Results
 ==========
 
-The top was last built through routing, the change stage and the GDS with
-both partitions' views from their routed layouts. The figures are given in
-the following table. They rest on abstracts of the partitions and are
+The top was last built from synthesis through routing, the change stage
+and the GDS in run r21, with both partitions' views and netlists from their
+signed-off layouts. The figures are given in the following table. They rest
+on abstracts of the partitions and on the flow's own extraction, and are
 estimates.
 
 +--------------------------------------------+------------------------------+
 | Figure                                     | Value                        |
 +============================================+==============================+
-| Top cells after synthesis                  | 4,167 (2,071 registers)      |
+| Top cells after synthesis                  | 4,168 (2,071 registers)      |
 +--------------------------------------------+------------------------------+
 | Port buffers                               | 2,730 inputs, 4,395 outputs  |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after placement    | +65.3 ps (TNS 0)             |
+| Setup WNS, slow corner, after placement    | +88.0 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after the tree     | -3.5 ps (TNS -3.5 ps)        |
+| Setup WNS, slow corner, after the tree     | +15.7 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Hold buffers after the tree, on global     | 79, 4 and 1,080              |
-| routes and in the change stage             |                              |
+| Hold buffers after the tree and on global  | 3,060 and 273                |
+| routes, delay cells in the change stage    | 3                            |
 +--------------------------------------------+------------------------------+
-| Global route overflow, every step          | 0                            |
+| Global route overflow, final               | one edge one track over its  |
+|                                            | adjusted capacity, free      |
+|                                            | tracks left                  |
 +--------------------------------------------+------------------------------+
 | Router violations, routing and change      | 0 and 0                      |
 | stage                                      |                              |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, final              | +24.2 ps (TNS 0)             |
+| Setup WNS, slow corner, final              | +2.5 ps (TNS 0)              |
 +--------------------------------------------+------------------------------+
-| Hold WNS, final, slow and fast corner      | +23.6 ps and +2.4 ps         |
+| Hold WNS, final, slow and fast corner      | +32.1 ps and +3.3 ps         |
 +--------------------------------------------+------------------------------+
-| Utilization, final                         | 36.8%, 19,205 cells          |
+| Utilization, final                         | 36.8%, 21,079 cells          |
 +--------------------------------------------+------------------------------+
+
+The layout of r21 is shown in the following picture, drawn from the final
+DEF by ``make image-nhr_top``, with the partitions as their outlines.
+
+.. image:: images/nhr_top.png
+   :width: 480px
+   :alt: routed nhr_top of run r21
 
 Three faults of the earlier rounds were mended. The partitions' abstracts
 blocked M1 to M6 from 0.023 um below to 0.023 um above their outlines, so
@@ -402,41 +423,10 @@ header pins. With the partition clock pins set between their port hold
 limits (section 6) and the repair mending only the ends that miss
 (section 7), it added 4.
 
-The hold slack of each partition's ports at the fast corner is given in
-the following table, on extracted wires of the final layout. The change
-stage mended the descriptor inputs of the west partitions with one buffer
-each. On global routes they had read 12 to 20 ps and the header outputs 5
-to 13 ps, and on extracted wires every partition reads its registers 2 to
-30 ps later against the mean of the top's registers, the west ones most.
-
-+-----------+---------------------------+---------------------------+
-| Partition | Descriptor inputs (ps)    | Header outputs (ps)       |
-+===========+===========================+===========================+
-| pipe 0    | +2.9                      | +35.1                     |
-+-----------+---------------------------+---------------------------+
-| pipe 1    | +2.4                      | +41.5                     |
-+-----------+---------------------------+---------------------------+
-| pipe 2    | +8.2                      | +26.0                     |
-+-----------+---------------------------+---------------------------+
-| pipe 3    | +3.6                      | +29.1                     |
-+-----------+---------------------------+---------------------------+
-| pipe 4    | +4.6                      | +27.4                     |
-+-----------+---------------------------+---------------------------+
-| pipe 5    | +2.9                      | +41.3                     |
-+-----------+---------------------------+---------------------------+
-| pipe 6    | +3.4                      | +47.3                     |
-+-----------+---------------------------+---------------------------+
-| pipe 7    | +3.5                      | +38.6                     |
-+-----------+---------------------------+---------------------------+
-
-The sign-off checks of slack, electrical limits, clocks and crossings
-were run on this layout alone. Electrical limits (19 items) and crossings
-(8 items) passed. Slack failed on one endpoint in every mode at the fast
-corner, where ``desc_data[1053]`` into pipe 3 misses hold by 0.016 ps,
-which the layout's own extraction read as +3.6 ps. Timing across the
-levels, on the routed netlists of the top and both partitions, met setup
-and hold in all three modes at both corners, with setup at least +18.7 ps
-(mbist, slow corner) and hold at least +3.6 ps (func, fast corner).
+The change stage's flat step (section 7) found no path under its 3 ps
+margin on this layout, in any mode at either corner, and the top's own
+timing gave three ends under 3 ps a delay cell each. Run r22 is the top's
+whole sign-off run on it.
 
 11 Checks across the levels
 ===========================

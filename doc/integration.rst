@@ -185,7 +185,9 @@ The chains shift on ``clk`` at 10 ns with ``scan_en`` and ``scan_mode`` at 1,
 and capture with ``scan_en`` at 0 and ``scan_mode`` still at 1, which
 bypasses the SRAM outputs. The top's 77 registers on ``tck`` stay out of the
 chains. A shift through the four chains of both routed partitions has been
-simulated (r12, r13), and no capture patterns exist yet.
+simulated (r12, r13), and one through all 34 chains of the routed top, with
+the partitions' final netlists in place (r21). No capture patterns exist
+yet.
 
 A BIST run tests a pipe's seven SRAMs with March C- and must be started with
 traffic stopped. In sign-off's gate-level simulation of the south

@@ -38,4 +38,7 @@ r17  nhr_part_west  fbbd9ed  sign-off, whole   +14.6     0        +9.6      0   
 r18  nhr_top        d1fa270  detailed route    +24.2     0        +2.4      0         0     171,988, 36.8%
 r19  nhr_top        aaf2642  change stage      +4.1      0        +2.4      0         0     171,988, 36.8%
 r20  nhr_top        aaf2642  sign-off, stopped +3.9      0        +0.1      0         --    171,988, not signed off
+r21  nhr_part_south 27269bf  sign-off, whole   +29.9     0        +3.6      0         0     13,526, SIGNOFF PASS
+r21  nhr_part_west  27269bf  sign-off, whole   +14.6     0        +9.6      0         0     13,554, SIGNOFF PASS
+r21  nhr_top        a5e7324  change stage      +2.5      0        +3.3      1 track   0     171,988, 36.8%
 ==== ============== ======== ================= ========= ======== ========= ========= ===== =========================

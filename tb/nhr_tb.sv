@@ -655,6 +655,11 @@ module nhr_tb;
                   stimulus.table_data(TBL_TEMPLATE, random.chance(80)));
     for (int i = 0; i < TEMPLATES; i++)
       read_entry(TBL_TEMPLATE, 4'(random.range(0, 15)), i);
+
+    // Each template read again: a read carries a data field too, and must
+    // leave the top's copy as it was
+    for (int i = 0; i < TEMPLATES; i++)
+      read_entry(TBL_TEMPLATE, 4'(random.range(0, 15)), i);
     for (int p = 0; p < PIPES; p++)
       read_entry(TBL_COUNTER, 4'(p), 0);
 

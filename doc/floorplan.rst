@@ -365,6 +365,15 @@ placed layout are given in the following table.
 With the present grid the worst node of both rails is still at pipe 7's
 partition, 7.5 mV below the supply at the typical corner.
 
+Sign-off's ir check on the routed top of r21 (run r22) reads 3.49% on VDD
+and 2.97% on VSS at 406 mW, the partitions counted with their own runs'
+power (49.6 and 50.2 mW). Its worst nodes are the three west partitions'
+supply nodes, pipe 7's 24.4 mV below the supply, and the top's grid around
+pipe 7 reads about 2.1%. This estimate therefore reads under a third of
+sign-off's figure, at 88% of its power, and the grid misses its 1.8% share.
+Why the estimate reads so low is not known yet. Its result cannot stand
+for the grid until it agrees with sign-off's on the same layout.
+
 10 Results
 ==========
 

@@ -198,22 +198,23 @@ faulted table named in each, and the run with clean memories passed (r14).
 8 Open items
 ============
 
-The block is not signed off. The open rows of ``signoff/pending`` are given
-in the following table, and the README compares the targets with the
-measured figures.
+The block is not signed off. Both partitions end their whole sign-off runs
+with SIGNOFF PASS (r21), and the top's whole run (r22) misses its share of
+the static drop. The open rows of ``signoff/pending`` are given in the
+following table, and the README compares the targets with the measured
+figures.
 
-=========================  =======================================================
-Row                        Open
-=========================  =======================================================
-``nhr_part_south:record``  the record file ``runs/signoff.csv`` is not written yet
-``nhr_part_west:*``        no whole sign-off run yet
-``nhr_top:*``              clock tree, routing and GDS of the top
-=========================  =======================================================
+==============  ==============================================================
+Row             Open
+==============  ==============================================================
+``nhr_top:ir``  drop 3.49% VDD and 2.97% VSS against 1.8% at 406 mW
+``ir_sum``      the sum over both levels at 1.25 times the power, 4.9% by hand
+                against 3%, not yet read by the script
+==============  ==============================================================
 
-The last whole sign-off run of the south partition (r14) also failed the
-clock slew check at the typical corner, with 127 register clock pins over
-60 ps, and its tree settings have changed since. Flat timing across the
-levels (``make flat-timing-nhr_top``) and the drop sum of the levels
-(``make ir-sum-nhr_top``) need the routed top and have not run. The top's
-drop estimate rests on an estimated power, which is below the south
-partition's own figure.
+The worst nodes are the west partitions' supply nodes, where sign-off
+injects each partition's current, about 1.4% below the top's grid around
+them, and that grid itself reads about 2.1% where the short arm ends, 40 um
+beyond the last bump row. Both paths need strengthening. The drop figures
+of both levels rest on SRAM powers that the specification gives, and are
+estimates.

@@ -3,9 +3,9 @@
    r21_top_flat_hold.rst : top rebuilt, hold across the levels mended
    ===========================================================================
 
-=======================================================
+===========================================================
 r21 Top rebuilt, hold across the levels in the change stage
-=======================================================
+===========================================================
 
 Run r20 left flat timing failing with hold misses of up to 8.2 ps that the
 top's own sign-off timing did not show. This run found their cause, added
@@ -20,14 +20,14 @@ hold endpoint. That label was wrong: it took the first path of the first
 path group (the asynchronous group, +238 ps), not the worst path. The
 script now sorts by slack. The real misses of r20 were these:
 
-==============================================================  ========  ==========
-Endpoint                                                        Corner    Hold (ps)
-==============================================================  ========  ==========
-``scan_in[27]`` to pipe 6 ``header13_q[106]`` (SI)              slow      -6.98
-same, in shift mode                                             slow      -8.24
-``rst_n`` to ``u_reset_pipe.elbow_rst_n`` (D)                   fast      -3.61
-20 descriptor inputs of pipe 6 (``desc_q``, ``cfg_req_valid_q``) fast     -2.77 to -0.04
-==============================================================  ========  ==========
+================================================================  ======  ==============
+Endpoint                                                          Corner  Hold (ps)
+================================================================  ======  ==============
+``scan_in[27]`` to pipe 6 ``header13_q[106]`` (SI)                slow    -6.98
+same, in shift mode                                               slow    -8.24
+``rst_n`` to ``u_reset_pipe.elbow_rst_n`` (D)                     fast    -3.61
+20 descriptor inputs of pipe 6 (``desc_q``, ``cfg_req_valid_q``)  fast    -2.77 to -0.04
+================================================================  ======  ==============
 
 The top's port budgets count from the mean clock arrival of the registers
 (``at_mean_arrival``). Timed by the partitions' views, these are the top's

@@ -15,30 +15,31 @@ and area is the core with its utilization. A dash means that the run did not
 reach the stage that gives the figure. Each run has a short record beside
 this file.
 
-==== ============== ======== ================= ========= ======== ========= ========= ===== =========================
-Run  Level          Commit   Stage reached     WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC   Area (um2), utilization
-==== ============== ======== ================= ========= ======== ========= ========= ===== =========================
-r01  all levels     347a2a5  synthesis         -51.6     -217.9   --        --        --    6,444 cells and SRAMs
-r02  nhr_part_south 773fd71  placement         +72.0     0        -9.8      --        --    12,157, 58.9%
-r03  nhr_part_west  773fd71  placement         +44.3     0        -10.0     --        --    12,140, 59.1%
-r04  nhr_top        347a2a5  placement         -82.9     -714     --        --        --    174,756, stand-in blocks
-r05  nhr_part_south a4613cb  global route      +40.9     0        --        failed    --    13,526, 53.0%
-r06  nhr_part_south a4613cb  detailed route    +25.2     0        +9.1      103       0     13,526, 55.3%
-r07  nhr_part_west  a4613cb  detailed route    +31.0     0        +9.3      75        0     13,554, 55.5%
-r08  nhr_part_south a4613cb  sign-off, whole   +25.5     0        +9.5      --        0     13,526, sign-off FAIL
-r09  nhr_top        16c8d4d  placement         +58.2     0        +5.7      --        --    172,007, 36.7%
-r10  nhr_part_south 6dbe1e5  global route      --        --       --        19 edges  --    13,526, 53.6%
-r11  nhr_part_west  6dbe1e5  global route      --        --       --        376       --    13,554, 53.8%
-r12  nhr_part_south ef397c0  detailed route    +15.9     0        +6.6      0         0     13,526, 55.3%
-r13  nhr_part_west  ef397c0  change stage      +10.3     0        +12.3     0         0     13,554, 55.6%
-r14  nhr_part_south ef397c0  sign-off, whole   +24.0     0        +2.5      0         0     13,526, sign-off FAIL
-r15  nhr_part_south 18b6ba5  sign-off, whole   +29.9     0        +3.6      0         0     13,526, SIGNOFF PASS
-r16  nhr_part_west  18b6ba5  sign-off, whole   --        --       --        0         0     13,554, sign-off FAIL
-r17  nhr_part_west  fbbd9ed  sign-off, whole   +14.6     0        +9.6      0         0     13,554, SIGNOFF PASS
-r18  nhr_top        d1fa270  detailed route    +24.2     0        +2.4      0         0     171,988, 36.8%
-r19  nhr_top        aaf2642  change stage      +4.1      0        +2.4      0         0     171,988, 36.8%
-r20  nhr_top        aaf2642  sign-off, stopped +3.9      0        +0.1      0         --    171,988, not signed off
-r21  nhr_part_south 27269bf  sign-off, whole   +29.9     0        +3.6      0         0     13,526, SIGNOFF PASS
-r21  nhr_part_west  27269bf  sign-off, whole   +14.6     0        +9.6      0         0     13,554, SIGNOFF PASS
-r21  nhr_top        a5e7324  change stage      +2.5      0        +3.3      1 track   0     171,988, 36.8%
-==== ============== ======== ================= ========= ======== ========= ========= ===== =========================
+==== ============== ======== ================= ========= ======== ========= ========= ====== =========================
+Run  Level          Commit   Stage reached     WNS (ps)  TNS (ps) Hold (ps) Overflow  DRC    Area (um2), utilization
+==== ============== ======== ================= ========= ======== ========= ========= ====== =========================
+r01  all levels     347a2a5  synthesis         -51.6     -217.9   --        --        --     6,444 cells and SRAMs
+r02  nhr_part_south 773fd71  placement         +72.0     0        -9.8      --        --     12,157, 58.9%
+r03  nhr_part_west  773fd71  placement         +44.3     0        -10.0     --        --     12,140, 59.1%
+r04  nhr_top        347a2a5  placement         -82.9     -714     --        --        --     174,756, stand-in blocks
+r05  nhr_part_south a4613cb  global route      +40.9     0        --        failed    --     13,526, 53.0%
+r06  nhr_part_south a4613cb  detailed route    +25.2     0        +9.1      103       0      13,526, 55.3%
+r07  nhr_part_west  a4613cb  detailed route    +31.0     0        +9.3      75        0      13,554, 55.5%
+r08  nhr_part_south a4613cb  sign-off, whole   +25.5     0        +9.5      --        0      13,526, sign-off FAIL
+r09  nhr_top        16c8d4d  placement         +58.2     0        +5.7      --        --     172,007, 36.7%
+r10  nhr_part_south 6dbe1e5  global route      --        --       --        19 edges  --     13,526, 53.6%
+r11  nhr_part_west  6dbe1e5  global route      --        --       --        376       --     13,554, 53.8%
+r12  nhr_part_south ef397c0  detailed route    +15.9     0        +6.6      0         0      13,526, 55.3%
+r13  nhr_part_west  ef397c0  change stage      +10.3     0        +12.3     0         0      13,554, 55.6%
+r14  nhr_part_south ef397c0  sign-off, whole   +24.0     0        +2.5      0         0      13,526, sign-off FAIL
+r15  nhr_part_south 18b6ba5  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r16  nhr_part_west  18b6ba5  sign-off, whole   --        --       --        0         0      13,554, sign-off FAIL
+r17  nhr_part_west  fbbd9ed  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
+r18  nhr_top        d1fa270  detailed route    +24.2     0        +2.4      0         0      171,988, 36.8%
+r19  nhr_top        aaf2642  change stage      +4.1      0        +2.4      0         0      171,988, 36.8%
+r20  nhr_top        aaf2642  sign-off, stopped +3.9      0        +0.1      0         --     171,988, not signed off
+r21  nhr_part_south 27269bf  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r21  nhr_part_west  27269bf  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
+r21  nhr_top        a5e7324  change stage      +2.5      0        +3.3      1 track   0      171,988, 36.8%
+r22  nhr_top        a5e7324  sign-off, whole   +7.4      0        +5.5      1 track   54,126 171,988, sign-off FAIL
+==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

@@ -27,3 +27,18 @@ nhr_part_west,setup_slack_ns,0.014582
 nhr_part_west,synth_cells,15414
 nhr_part_west,timed_endpoints,39675
 nhr_part_west,wire_length_um,197825
+nhr_top,bench_latency_cycles,14
+nhr_top,bench_lookups_per_pipe_cycle,1
+nhr_top,cell_area_um2,2410.48
+nhr_top,core_area_um2,302134
+nhr_top,die_area_um2,302150
+nhr_top,excepted_endpoints,288
+nhr_top,exceptions,12
+nhr_top,hold_slack_ns,0.005456
+nhr_top,max_delays_ns,0.943
+nhr_top,period_ns,0.943
+nhr_top,power_mw,405.86
+nhr_top,setup_slack_ns,0.007351
+nhr_top,synth_cells,4160
+nhr_top,timed_endpoints,37122
+nhr_top,wire_length_um,459258

@@ -81,7 +81,11 @@ file are the west partitions' supply nodes at x = 96.5 um, pipe 7 at
 around pipe 7 read about 0.6851 V (2.1%), in the far corner of the short
 arm, which lies 40 um beyond the last bump row. The flow's own estimate on
 the placed layout (r09) had read 1.04% at 356 mW, under a third of this at
-88% of the power, and its cause is not known yet.
+88% of the power, and its cause is not known yet. The estimate gives its
+layers the kit's resistance per unit length (``set_layer_rc``), while
+sign-off sets a sheet resistance for each layer (0.401 ohm a square on M7
+to M9); which values the flow's drop analysis actually used was not
+checked.
 
 The grid therefore misses its 1.8% share. The row ``nhr_top:ir`` was added to ``signoff/pending``
 while the run went on, after the check had already been judged, so the run
@@ -102,10 +106,13 @@ The deck ran on 611 of the top's 3,055 windows. It found 54,125 markers of
 M5.AUX.3 ('M5 may not bend') and one of V5.M5.EN.1 in the top's own cell,
 which stock blocks do not break. A count of the markers by 50 um square
 puts them over the elbow and both strips, most in the elbow (5,692 in the
-square at 150, 0 um). Neither partition's own run has any, although both
-route signals on M5, so the top's wiring is the first place to look: it
-routes up to M7 and crosses M5 with its vias. The cause is not known yet,
-and the row ``nhr_top:drc`` stands for it.
+square at 150, 0 um). Each sits at a corner of a 0.12 x 0.046 um M5 pad,
+the M5 layer of the via ``VIA45_1_2_58_58`` that the grid places 38,372
+times where its M2 rails climb to its 0.12 um M5 straps. The partitions'
+grids use 0.216 um M5 straps, whose 3-cut vias have 0.216 um pads, and
+neither partition's run has such a marker. The top's straps and their
+vias are therefore the first thing to change, and the row
+``nhr_top:drc`` stands for it until a run shows the cause.
 
 The other checks
 ================

@@ -5,6 +5,7 @@
 # -rd gds_file=F.gds -rd tech_file=T.lyt -rd lefs="..." -rd cell_gds="..."
 # -rd empty_cells=REGEXP
 
+import os
 import re
 import sys
 
@@ -33,9 +34,32 @@ top = layout.top_cell()
 # --------------------------------------------------------------------------
 
 # Each DEF component comes in as an empty cell of its master's name, which
-# the cell library's GDS then fills.
+# the cell library's GDS then fills. A hardened block's GDS also holds the
+# via cells of its own DEF, whose names the top's DEF can use for other
+# geometry; reading both into one cell would add the shapes of each to
+# the other. A via cell that is already drawn here keeps its name, and the
+# block's copy is renamed after the block.
 for path in cell_gds.split():
-    layout.read(path)
+    part = pya.Layout()
+    part.read(path)
+    tops = part.top_cells()
+    owner = tops[0].name if len(tops) == 1 else re.sub(r"\W", "_", path)
+    renamed = 0
+    for cell in list(part.each_cell()):
+        if not cell.name.startswith("VIA_"):
+            continue
+        here = layout.cell(cell.name)
+        if here is not None and not here.is_empty():
+            cell.name = "%s_%s" % (owner, cell.name)
+            renamed += 1
+    if renamed:
+        print("gds_merge: %d via cells of %s renamed after %s" % (renamed, path, owner))
+        copy = gds_file + ".part.gds"
+        part.write(copy, pya.SaveLayoutOptions())
+        layout.read(copy)
+        os.remove(copy)
+    else:
+        layout.read(path)
 
 used = set(top.called_cells())
 for cell in list(layout.each_cell()):

@@ -200,17 +200,20 @@ faulted table named in each, and the run with clean memories passed (r14).
 
 The block is not signed off. Both partitions end their whole sign-off runs
 with SIGNOFF PASS (r21), and the top's whole run (r22) misses its share of
-the static drop. The open rows of ``signoff/pending`` are given in the
-following table, and the README compares the targets with the measured
-figures.
+the static drop and failed DRC. The open rows of ``signoff/pending`` are
+given in the following table, and the README compares the targets with the
+measured figures.
 
-==============  ==============================================================
-Row             Open
-==============  ==============================================================
-``nhr_top:ir``  drop 3.49% VDD and 2.97% VSS against 1.8% at 406 mW
-``ir_sum``      the sum over both levels at 1.25 times the power, 4.9% by hand
-                against 3%, not yet read by the script
-==============  ==============================================================
+===============  =============================================================
+Row              Open
+===============  =============================================================
+``nhr_top:ir``   drop 3.49% VDD and 2.97% VSS against 1.8% at 406 mW
+``nhr_top:drc``  54,125 markers of M5.AUX.3 in r22, from via cells of the west
+                 partition merged into the top's; the merge is mended and the
+                 top's DRC not yet judged again
+``ir_sum``       the sum over both levels at 1.25 times the power, 4.89%
+                 against 3%
+===============  =============================================================
 
 The worst nodes are the west partitions' supply nodes, where sign-off
 injects each partition's current, about 1.4% below the top's grid around

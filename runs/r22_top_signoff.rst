@@ -108,11 +108,20 @@ which stock blocks do not break. A count of the markers by 50 um square
 puts them over the elbow and both strips, most in the elbow (5,692 in the
 square at 150, 0 um). Each sits at a corner of a 0.12 x 0.046 um M5 pad,
 the M5 layer of the via ``VIA45_1_2_58_58`` that the grid places 38,372
-times where its M2 rails climb to its 0.12 um M5 straps. The partitions'
-grids use 0.216 um M5 straps, whose 3-cut vias have 0.216 um pads, and
-neither partition's run has such a marker. The top's straps and their
-vias are therefore the first thing to change, and the row
-``nhr_top:drc`` stands for it until a run shows the cause.
+times where its M2 rails climb to its 0.12 um M5 straps.
+
+In the database every such pad lies exactly on its strap. In the GDS the
+via cell held two M5 rectangles, 0.120 and 0.122 um wide: the west
+partition's GDS has a via cell of the same name with a 0.122 um pad, and
+the GDS merge read it into the top's cell of that name, so every such via
+stood 1 nm out of both edges of its strap. The merge added the shapes of
+13 west and 4 south via cells to the top's cells of the same names in the
+same way. It now renames a block's via cell that collides with one of the
+top's, after the block; the rebuilt top GDS holds one 0.120 um pad in
+``VIA_VIA45_1_2_58_58`` and the west one's in
+``nhr_part_west_VIA_VIA45_1_2_58_58``, and both partitions' own GDS came
+out byte-identical. The top's DRC has not been judged on the new GDS yet,
+and the row ``nhr_top:drc`` stays until it has.
 
 The other checks
 ================

@@ -84,8 +84,13 @@ the placed layout (r09) had read 1.04% at 356 mW, under a third of this at
 88% of the power, and its cause is not known yet. The estimate gives its
 layers the kit's resistance per unit length (``set_layer_rc``), while
 sign-off sets a sheet resistance for each layer (0.401 ohm a square on M7
-to M9); which values the flow's drop analysis actually used was not
-checked.
+to M9). A probe after the run, outside the flow, gave the flow's own
+analysis the final layout of r21, each partition its own run's power
+(49.6 and 50.24 mW) and sign-off's sheet resistances, which its database
+already held: it read 1.19% on VDD and 1.27% on VSS, worst at the same
+pipe 7 node. So neither the power nor the resistances explain the gap to
+sign-off's 3.49% and 2.97%; the feed points and the layout that each
+reads are what is left to compare.
 
 The grid therefore misses its 1.8% share. The row ``nhr_top:ir`` was added to ``signoff/pending``
 while the run went on, after the check had already been judged, so the run

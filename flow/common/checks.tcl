@@ -156,20 +156,58 @@ proc flow::check_supplies {args} {
 # Router markers
 # --------------------------------------------------------------------------
 
-# The global router lists every gcell edge above its adjusted capacity in
-# its congestion report, and the detailed router every rule it breaks in
-# its DRC report. The caller deletes the report before the step, so a
-# report that is missing afterwards was not written for a clean route.
-# The detailed router starts only from a global route with no overflow.
+# The detailed router writes its DRC report on every run, empty for a clean
+# route, and lists every rule it breaks there. A missing report fails.
 proc flow::check_markers {report step} {
-    set markers 0
-    if {[file exists $report]} {
-        set handle [open $report]
-        set markers [regexp -all -line {^violation type:} [read $handle]]
-        close $handle
+    if {![file exists $report]} {
+        flow::fail "$step wrote no report $report"
     }
+    set handle [open $report]
+    set markers [regexp -all -line {^violation type:} [read $handle]]
+    close $handle
     if {$markers} {
         flow::fail "$step leaves $markers markers, see $report"
     }
     puts "flow: $step leaves no markers"
+}
+
+# The global router writes its congestion report only where some gcell
+# edge exceeds its adjusted capacity, and then counts those edges in
+# message GRT-9010. Its messages are copied aside, so that a missing report
+# passes only where the router named no such edge. Returns the counts of
+# edges with no free track and of edges with tracks in hand.
+proc flow::global_route_checked {report step args} {
+    file delete $report
+    utl::teeStringBegin
+    set failed [catch {global_route {*}$args -congestion_report_file $report} result]
+    set messages [utl::teeStringEnd]
+    if {$failed} {
+        flow::fail "$step: global route stopped: $result"
+    }
+    set named 0
+    regexp {GRT-9010\]\s+(\d+) gcell edges? exceed} $messages -> named
+    return [flow::read_congestion $report $named $step]
+}
+
+# Every marker of the report must give its capacity and usage, and the
+# report must hold exactly the edges that the router named.
+proc flow::read_congestion {report named step} {
+    set blocking 0
+    set in_hand 0
+    if {[file exists $report]} {
+        set handle [open $report]
+        set text [read $handle]
+        close $handle
+        set markers [regexp -all -line {^violation type:} $text]
+        foreach {- capacity usage} [regexp -all -inline -line {capacity:(\d+)\s+usage:(\d+)} $text] {
+            incr [expr {$usage >= $capacity ? "blocking" : "in_hand"}]
+        }
+        if {$markers == 0 || $blocking + $in_hand != $markers} {
+            flow::fail "$step: $report holds $markers markers, [expr {$blocking + $in_hand}] of them with capacity and usage"
+        }
+    }
+    if {$blocking + $in_hand != $named} {
+        flow::fail "$step: the router named $named gcell edges over capacity, and $report holds [expr {$blocking + $in_hand}]"
+    }
+    return [list $blocking $in_hand]
 }

@@ -100,27 +100,13 @@ if {$changed} {
     }
     puts "flow: [dict size $touched] nets routed again after the change"
 
-    set congestion $::env(REPORTS_DIR)/eco_congestion.rpt
-    file delete $congestion
-    global_route -end_incremental -congestion_report_file $congestion
-
     # A marker of the incremental router names a gcell edge over its
     # adjusted capacity, which keeps a share of the tracks in hand. Only an
     # edge with no free track stops the change, since the detailed route
     # that follows is checked on its own.
-    set blocking 0
-    set in_hand 0
-    if {[file exists $congestion]} {
-        set handle [open $congestion]
-        set text [read $handle]
-        close $handle
-        foreach {- capacity usage} [regexp -all -inline -line {capacity:(\d+)\s+usage:(\d+)} $text] {
-            incr [expr {$usage >= $capacity ? "blocking" : "in_hand"}]
-        }
-        if {$blocking + $in_hand != [regexp -all -line {^violation type:} $text]} {
-            flow::fail "$congestion has a marker without its capacity and usage"
-        }
-    }
+    set congestion $::env(REPORTS_DIR)/eco_congestion.rpt
+    lassign [flow::global_route_checked $congestion "change global route" -end_incremental] \
+        blocking in_hand
     if {$blocking} {
         flow::fail "change global route leaves $blocking gcell edges with no free track, see $congestion"
     }

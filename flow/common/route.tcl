@@ -22,10 +22,18 @@ if {[llength $route_adjustment] == 1} {
         set_global_routing_layer_adjustment $layer $share
     }
 }
+# Any gcell edge over its adjusted capacity stops the stage, since the
+# detailed router starts only from a global route without overflow.
 set congestion $::env(REPORTS_DIR)/route_congestion.rpt
-file delete $congestion
-global_route -congestion_report_file $congestion -verbose
-flow::check_markers $congestion "global route"
+proc route_checked {report step args} {
+    lassign [flow::global_route_checked $report $step {*}$args] blocking in_hand
+    if {$blocking + $in_hand} {
+        flow::fail "$step leaves [expr {$blocking + $in_hand}] gcell edges over capacity, see $report"
+    }
+    puts "flow: $step leaves no gcell edge over capacity"
+}
+
+route_checked $congestion "global route" -verbose
 estimate_parasitics -global_routing
 
 # --------------------------------------------------------------------------
@@ -42,9 +50,7 @@ if {$repair_on_routes} {
     repair_design
     global_route -start_incremental
     detailed_placement
-    file delete $congestion
-    global_route -end_incremental
-    flow::check_markers $congestion "design repair"
+    route_checked $congestion "design repair" -end_incremental
 }
 
 estimate_parasitics -global_routing
@@ -60,9 +66,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement
-file delete $congestion
-global_route -end_incremental
-flow::check_markers $congestion "timing repair"
+route_checked $congestion "timing repair" -end_incremental
 
 # --------------------------------------------------------------------------
 # Detailed route

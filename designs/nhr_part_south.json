@@ -59,7 +59,8 @@
       "+test=reset",
       "+test=trst",
       "+test=bist",
-      "+test=bist_fault +sram_fault=g_south[0]:u_vni|g_south[1]:u_next_hop0|g_south[2]:u_next_hop1|g_south[3]:u_endpoint|g_south[4]:u_group|g_west[5]:u_member|g_west[6]:u_rewrite|g_west[7]:u_group"
+      "+test=bist_fault +sram_fault=g_south[0]:u_vni|g_south[1]:u_next_hop0|g_south[2]:u_next_hop1|g_south[3]:u_endpoint|g_south[4]:u_group|g_west[5]:u_member|g_west[6]:u_rewrite|g_west[7]:u_group",
+      "+test=scan +sram_fault=g_south[1]:u_group|g_south[4]:u_vni|g_west[6]:u_rewrite"
     ]
   },
   "spec": "doc/interface.rst",

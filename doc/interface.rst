@@ -570,8 +570,11 @@ as usual.
 With ``scan_mode`` at 1 the clock gates are open and each SRAM's read data
 come from a register that samples the SRAM's write-data pins, so no unknown
 SRAM output reaches a scan flop. Lookups and configuration are not defined
-in this mode. A ``rst_n`` after scan test restores normal operation, and
-the clear pass rewrites the tables.
+in this mode. A BIST run started with ``scan_mode`` at 1 and ``scan_en`` at
+0 reads these registers instead of the arrays, so it ends with done set and
+fail clear whatever the arrays hold. It tests the engine and the bypass,
+not the memories. A ``rst_n`` after scan test restores normal operation,
+and the clear pass rewrites the tables.
 
 11 Partition ports
 ==================

@@ -401,14 +401,15 @@ package nhr_ref_model;
     // Memory test
     // -------------------------------------------------------------------------
 
-    function void bist_start(bit [MAX_PIPES-1:0] mask);
+    // Under scan_mode the engine reads the bypass registers, which hide every array fault
+    function void bist_start(bit [MAX_PIPES-1:0] mask, bit bypassed);
       for (int p = 0; p < pipes; p++)
         if (mask[p]) begin
           bist_done[p] = 1;
           bist_fail[p] = 0;
           bist_mem[p] = 0;
           for (int t = TABLES - 1; t >= 0; t--)
-            if (fault[p][t]) begin
+            if (fault[p][t] && !bypassed) begin
               bist_fail[p] = 1;
               bist_mem[p] = 3'(t);
             end

@@ -1104,7 +1104,7 @@ module nhr_tb;
   // Memory test of the pipes in mask, with traffic stopped
   task automatic bist_run(bit [MAX_PIPES-1:0] mask, bit reset_port_midway);
     idle(LATENCY + 2);
-    model.bist_start(mask);
+    model.bist_start(mask, scan_mode);
     tap_busy = 1;
     fork
       begin
@@ -1239,6 +1239,47 @@ module nhr_tb;
     traffic(64, ALL_PIPES);
   endtask
 
+  // The bypass registers take each SRAM's write-data pins, and the engine drives
+  // the expected pattern there at every read. So a run under scan_mode reports a
+  // pass over the faults that +sram_fault plants in the arrays, and only a
+  // broken bypass bit makes it fail.
+  task automatic test_scan();
+    string pattern;
+    if (!$value$plusargs("sram_fault=%s", pattern)) begin
+      errors++;
+      $display("scan needs +sram_fault");
+      return;
+    end
+    mark_faults(pattern);
+    start_core();
+    configure_baseline(3, -1);
+    traffic(24, ALL_PIPES);
+    tap_busy = 1;
+    fork
+      begin
+        tap_reset();
+        tap_busy = 0;
+      end
+      run_during_tap(ALL_PIPES);
+    join
+
+    // Memory test through the bypass, capture clocking
+    idle(LATENCY + 2);
+    scan_mode = 1;
+    scan_en   = 0;
+    bist_run(ALL_PIPES, 0);
+    scan_mode = 0;
+
+    // A core reset restores normal operation and clears the tables
+    core_reset(3, '0);
+    wait_ready('0);
+    for (int p = 0; p < PIPES; p += PIPES - 1)
+      for (int code = TBL_VNI; code <= TBL_REWRITE; code++)
+        read_entry(code, 4'(p), stimulus.chain_address(code));
+    configure_baseline(3, -1);
+    traffic(64, ALL_PIPES);
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -1271,6 +1312,7 @@ module nhr_tb;
       "trst":          test_trst();
       "bist":          test_bist(0);
       "bist_fault":    test_bist(1);
+      "scan":          test_scan();
       default: begin
         errors++;
         $display("unknown test %s", test_name);

@@ -20,7 +20,7 @@ MAIN_BLOCK     := nhr_part_south
 # Entry points
 # ==========================================================================
 
-.PHONY: ci ci-flow
+.PHONY: ci ci-flow handoff
 
 # Landing checks: function at every level, the main partition placed and
 # proved against its RTL, early sign-off of every level
@@ -513,3 +513,5 @@ XCHECK_OUT     ?= build/xcheck
 xcheck:
 	@mkdir -p $(XCHECK_OUT)
 	$(SIM_RUN) $(XCHECK_OPTIONS) $(XCHECK_FILES) 2>&1 | tee $(XCHECK_OUT)/xcheck.log
+
+include mk/handoff.mk

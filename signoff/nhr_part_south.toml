@@ -95,6 +95,20 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
 # ==========================================================================
+# Committed views
+# ==========================================================================
+
+# The abstract and Liberty in views/ that integration reads, against the
+# copies that make handoff takes from this layout's views.
+[[rebuilt]]
+committed = "views/nhr_part_south.lef"
+built     = "build/handoff/nhr_part_south/nhr_part_south.lef"
+
+[[rebuilt]]
+committed = "views/nhr_part_south_*.lib"
+built     = "build/handoff/nhr_part_south/nhr_part_south_*.lib"
+
+# ==========================================================================
 # Structure
 # ==========================================================================
 

@@ -38,7 +38,8 @@ ci-flow:
 # netlists and sign-off reports it reads.
 PARTITIONS     := nhr_part_south nhr_part_west
 SIGNOFF_TOP    ?= final-nhr_top signoff-nhr_top scan-sim-nhr_top channels-nhr_top \
-                  slvt-nhr_top utilization-nhr_top ir-sum-nhr_top flat-timing-nhr_top
+                  slvt-nhr_top utilization-nhr_top ir-sum-nhr_top flat-ir-nhr_top \
+                  flat-timing-nhr_top
 
 .PHONY: signoff signoff-nhr_top
 
@@ -368,7 +369,7 @@ endif
 # Top level
 # ==========================================================================
 
-TOP_TARGETS    := bumps ir channels slvt utilization ir-sum flat-timing
+TOP_TARGETS    := bumps ir flat-ir channels slvt utilization ir-sum flat-timing
 
 .PHONY: $(TOP_TARGETS:%=%-nhr_top)
 
@@ -391,7 +392,7 @@ $(BLOCK_VIEWS):
 $(BUILD)/synth.stamp $(BUILD)/floorplan.stamp $(BUILD)/place.stamp: | $(BLOCK_VIEWS)
 
 # Sign-off's power sources are the feed points of the floorplan's bump plan.
-.PHONY: bumps ir
+.PHONY: bumps ir flat-ir
 
 bumps: signoff/nhr_top.bumps.toml
 
@@ -406,15 +407,48 @@ CELL_GDS       += $(BLOCK_GDS)
 
 $(BUILD)/final.gds: $(BLOCK_GDS)
 
-# Static drop from the bumps at the typical and the slow corner.
 export TYPICAL_LIBS
 
-ir: $(BUILD)/placed.odb flow/nhr_top/ir.tcl
+# Static drop from the bumps, modelled as the sign-off analysis models it,
+# on the DEF of TOP_IR_STAGE (placed or final). Each partition takes the power
+# of its own sign-off run, so the partitions are signed off first.
+TOP_IR_STAGE   ?= final
+IR_SOLVER      := openroad -no_splash -threads $(THREADS) -exit
+
+ir: $(BUILD)/$(TOP_IR_STAGE).def flow/nhr_top/ir.tcl
 	@mkdir -p $(REPORTS) $(LOGS)
-	for corner in typical slow; do \
-	  IR_CORNER=$$corner STAGE_INPUT=$(BUILD)/placed.odb $(PNR_RUN) flow/nhr_top/ir.tcl \
-	    2>&1 | tee $(LOGS)/ir_$$corner.log || exit 1; \
-	done
+	partition_mw="$$(for block in $(BLOCKS); do \
+	  python3 -c 'import json, sys; print(sys.argv[2], json.load(open(sys.argv[1]))["figures"]["power_mw"])' \
+	    $(SIGNOFF_OUT)/$$block/report.json $$block || exit 1; done)" || exit 1; \
+	pids=""; \
+	for net in VDD VSS; do \
+	  IR_NET=$$net IR_DEF=$(BUILD)/$(TOP_IR_STAGE).def IR_PARTITION_MW="$$partition_mw" \
+	    $(IR_SOLVER) flow/nhr_top/ir.tcl > $(LOGS)/ir_$$net.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^ir:' $(LOGS)/ir_VDD.log $(LOGS)/ir_VSS.log; exit $$status
+
+# The top and its partitions flat, every cell with the power of its own
+# level's sign-off run, fed at the bump plan's feed points alone. It stands
+# in for the sign-off drop check, whose model of a partition's current is
+# not the partition's own (run r23).
+FLAT_IR        := $(BUILD)/flat_ir
+
+flat-ir:
+	@mkdir -p $(FLAT_IR) $(LOGS)
+	python3 scripts/flat_supply_def.py --top-def $(BUILD)/final.def \
+	  --top-power $(SIGNOFF_OUT)/$(DESIGN)/power/instances.tsv \
+	  $(foreach b,$(BLOCKS),--partition $(b)=build/$(b)/final.def,$(SIGNOFF_OUT)/$(b)/power/instances.tsv,signoff/$(b).limits.toml) \
+	  --def-out $(FLAT_IR)/flat.def --power-out $(FLAT_IR)/flat_power.tcl 2>&1 | tee $(LOGS)/flat_ir.log
+	pids=""; \
+	for net in VDD VSS; do \
+	  FLAT_IR_NET=$$net FLAT_IR_DIR=$(FLAT_IR) PART_SRAM_LEFS="$(PART_SRAM_LEFS)" \
+	  PART_SRAM_LIBS="$(PART_SRAM_LIBS)" $(PNR_RUN) flow/nhr_top/flat_ir.tcl \
+	    > $(LOGS)/flat_ir_$$net.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h '^flat:' $(LOGS)/flat_ir_VDD.log $(LOGS)/flat_ir_VSS.log | tee -a $(LOGS)/flat_ir.log; \
+	exit $$status
 
 # --------------------------------------------------------------------------
 # Targets across the levels

@@ -106,7 +106,9 @@ What was not done
 =================
 
 The grid was not changed in this run. The flat analysis ran in the layout
-tool's solver only. The weak spot at the far end of the short arm stays,
+tool's solver only. OpenROAD's solver, given the same flat DEF, powers and
+sources, ended with negative node voltages (a 111% drop on VDD over 4.5
+million resistors), so it gave no figure to compare with. The weak spot at the far end of the short arm stays,
 and it is what the next grid change would address. The IR sum script still
 adds sign-off's top figure to each partition's, so its row ``ir_sum``
 follows the tool row.

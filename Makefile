@@ -369,7 +369,7 @@ endif
 # Top level
 # ==========================================================================
 
-TOP_TARGETS    := bumps ir flat-ir channels slvt utilization ir-sum flat-timing
+TOP_TARGETS    := bumps ir flat-ir gds-image channels slvt utilization ir-sum flat-timing
 
 .PHONY: $(TOP_TARGETS:%=%-nhr_top)
 
@@ -392,7 +392,7 @@ $(BLOCK_VIEWS):
 $(BUILD)/synth.stamp $(BUILD)/floorplan.stamp $(BUILD)/place.stamp: | $(BLOCK_VIEWS)
 
 # Sign-off's power sources are the feed points of the floorplan's bump plan.
-.PHONY: bumps ir flat-ir
+.PHONY: bumps ir flat-ir gds-image
 
 bumps: signoff/nhr_top.bumps.toml
 
@@ -427,6 +427,12 @@ ir: $(BUILD)/$(TOP_IR_STAGE).def flow/nhr_top/ir.tcl
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	grep -h '^ir:' $(LOGS)/ir_VDD.log $(LOGS)/ir_VSS.log; exit $$status
+
+# A small picture of the merged GDS, every level drawn, for the README.
+gds-image: $(BUILD)/final.gds scripts/gds_image.py
+	@mkdir -p $(LOGS)
+	klayout -zz -r scripts/gds_image.py -rd gds=$(BUILD)/final.gds -rd png=$(BUILD)/$(DESIGN)_gds.png \
+	  -rd width=900 2>&1 | tee $(LOGS)/gds_image.log
 
 # The top and its partitions flat, every cell with the power of its own
 # level's sign-off run, fed at the bump plan's feed points alone. It stands
@@ -549,3 +555,4 @@ xcheck:
 	$(SIM_RUN) $(XCHECK_OPTIONS) $(XCHECK_FILES) 2>&1 | tee $(XCHECK_OUT)/xcheck.log
 
 include mk/handoff.mk
+include mk/drop_map.mk

@@ -258,42 +258,175 @@ enters. Every end under 3 ps in the top's own timing gets one as well,
 since sign-off's extraction read hold up to 3.6 ps worse than the flow's.
 The repair then mends only real misses. Run r21 records the diagnosis.
 
-8 Power grid and bumps
-======================
+8 Bump and strap plan
+=====================
 
-Power enters from the package's checkerboard of VDD and VSS bumps at a
-50 um pitch, the first bump centre 25 um in from the lower-left corner, VDD
-where the column and row numbers add up to an even number. Each bump lands
-on a 16 um square pad on M9. A bump is kept where its whole pad lies
-inside the L, which gives 36 VDD and 36 VSS bumps.
+8.1 Bumps
+---------
 
-The grid layers are given in the following table. Pitches are those of one
-rail, the other rail's strap standing half a pitch away.
+Power enters from the package through a checkerboard of VDD and VSS bumps
+over the whole L. The bump array belongs to the package interface and is
+fixed against the lower-left corner of the outline, which is the die
+origin, as the following table gives. A bump is kept where its whole pad
+lies inside the L.
 
-+-------+-------------+-----------+------------------------------------------+
-| Layer | Width (um)  | Pitch (um)| Use                                      |
-+=======+=============+===========+==========================================+
-| M1,M2 | 0.018       | 0.54      | rails of the top's cells                 |
-+-------+-------------+-----------+------------------------------------------+
-| M5    | 0.12        | 5.4       | straps over the top's cells              |
-+-------+-------------+-----------+------------------------------------------+
-| M6    | 0.288       | 5.4       | straps over the top's cells              |
-+-------+-------------+-----------+------------------------------------------+
-| M7    | 0.544       | 5.4       | everywhere, to the partitions' M6 pins   |
-+-------+-------------+-----------+------------------------------------------+
-| M8    | 1.5         | 5         | everywhere, VDD at y = 3.75 mod 5        |
-+-------+-------------+-----------+------------------------------------------+
-| M9    | 1.5         | 5         | everywhere, VDD at x = 3.75 mod 5        |
-+-------+-------------+-----------+------------------------------------------+
++----------------------------------+----------------------------------------+
+| Item                             | Value                                  |
++==================================+========================================+
+| Bump pitch, x and y              | 50 um                                  |
++----------------------------------+----------------------------------------+
+| First bump centre                | (25, 25) um from the lower-left corner |
++----------------------------------+----------------------------------------+
+| Rail                             | VDD where column + row is even, VSS    |
+|                                  | where it is odd                        |
++----------------------------------+----------------------------------------+
+| Pad                              | 16 x 16 um on M9                       |
++----------------------------------+----------------------------------------+
+| Bumps along the long arm, elbow  | 26 VDD, 26 VSS                         |
+| included (y = 25 to 175 um)      |                                        |
++----------------------------------+----------------------------------------+
+| Bumps of the short arm above the | 10 VDD, 10 VSS                         |
+| elbow (x = 25 to 175 um)         |                                        |
++----------------------------------+----------------------------------------+
+| Bumps in all                     | 36 VDD, 36 VSS                         |
++----------------------------------+----------------------------------------+
+| Feed points                      | 9 for each bump, 324 on each rail      |
++----------------------------------+----------------------------------------+
 
-The M8 and M9 pitch is a tenth of the bump pitch, with VDD straps a
-quarter pitch before the bump centres and VSS straps a quarter pitch after
-them, so every pad covers three M9 straps of its own rail. Straps of
-1.5 um leave the 1 um that the spacing rule asks between straps of 1 um
-and more. The vias use cut pitches of 0.078 um (M6 to M8) and 0.114 um
-(M8 to M9), which keep them inside the V6 to V8 spacing rules. M8 and M9
-are given 10.0 ohm/um at their 0.04 um minimum width, which is M7's
-0.401 ohm a square, because the platform leaves them without resistance.
+Each pad covers three M9 straps of its own rail. The bump plan feeds each
+of them at the pad's centre row and 5.33 um above and below it. For a bump
+centred at x = c the feed points stand at c - 6.25, c - 1.25 and
+c + 3.75 um on VDD, and at c - 3.75, c + 1.25 and c + 6.25 um on VSS.
+
+In the grid as built, the M9 straps are centred 0.75 um west of these
+points (section 8.2), because pdngen takes a strap's offset as its centre
+line and the grid script passes it the strap's edge. Every feed point
+therefore lies on the east edge of its strap. The floorplan step's check
+counts a point on the edge as on the strap, sign-off's analysis took the
+points as they are (r22, r23), and the flat analysis places its sources on
+the strap centre lines.
+
+The workload's 405.9 mW is 579.8 mA on each rail at 0.70 V, or 16.1 mA
+for each bump on average. The current of single bumps was summed from the
+current files of the flat analysis of run r23 (section 9.3). For every
+feed point, the currents of the grid segments that leave it were added up,
+and the nine feed points of a bump were added together. Over all feed
+points the sums come to 579.8 mA on each rail, the whole load. The
+results are given in the following table.
+
++-----------------------------+-----------------------+----------------------+
+| Bumps                       | VDD (mA)              | VSS (mA)             |
++=============================+=======================+======================+
+| Mean of 36                  | 16.1                  | 16.1                 |
++-----------------------------+-----------------------+----------------------+
+| Elbow, 8 of each rail       | 0.1 to 9.8            | 0.3 to 8.5           |
++-----------------------------+-----------------------+----------------------+
+| Long arm east of the elbow, | 14.0 to 23.3          | 12.5 to 25.2         |
+| 18 of each rail             |                       |                      |
++-----------------------------+-----------------------+----------------------+
+| Short arm above the elbow,  | 13.9 to 29.7          | 13.5 to 30.9         |
+| 10 of each rail             |                       |                      |
++-----------------------------+-----------------------+----------------------+
+| Worst                       | 29.7 at (125, 425) um | 30.9 at (75, 425) um |
++-----------------------------+-----------------------+----------------------+
+
+The elbow's bumps carry little, because the top's own cells draw only
+about 7 mW. The last row of the short arm carries the most, since it also
+feeds the 40 um beyond it (section 9.5).
+
+8.2 Straps
+----------
+
+The straps of both levels are given in the following table. The VDD and
+VSS columns give the centre line of the first strap of each rail from the
+level's own origin, read from the routed DEFs of run r21. The partition
+grid starts each pair with VSS and the top's grid with VDD.
+
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+| Level     | Layer  | Direction  | Width | Pitch | VDD   | VSS   | Use                         |
+|           |        |            | (um)  | (um)  | (um)  | (um)  |                             |
++===========+========+============+=======+=======+=======+=======+=============================+
+| partition | M1, M2 | horizontal | 0.018 | 0.54  | rows  | rows  | rails                       |
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+| partition | M5     | vertical   | 0.216 | 5.4   | 2.488 | 2.200 | straps, and short straps at |
+|           |        |            |       |       |       |       | rail ends by SRAM halos     |
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+| partition | M6     | horizontal | 0.288 | 5.4   | 0.897 | 0.513 | straps, which are the       |
+|           |        |            |       |       |       |       | partition's supply pins     |
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+| top       | M1, M2 | horizontal | 0.018 | 0.54  | rows  | rows  | rails of the top's cells    |
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+| top       | M5     | vertical   | 0.12  | 5.4   | 0.600 | 0.792 | straps over the top's cells |
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+| top       | M6     | horizontal | 0.288 | 5.4   | 0.513 | 0.897 | straps over the top's cells |
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+| top       | M7     | vertical   | 0.544 | 5.4   | 1.000 | 3.700 | everywhere, across the      |
+|           |        |            |       |       |       |       | partitions' M6 pins         |
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+| top       | M8     | horizontal | 1.5   | 5     | 3.000 | 5.500 | everywhere                  |
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+| top       | M9     | vertical   | 1.5   | 5     | 3.000 | 5.500 | everywhere, fed under the   |
+|           |        |            |       |       |       |       | bump pads                   |
++-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
+
+The partitions' grid is built by ``flow/common/pdn.tcl`` with the M5
+offset set in each partition's floorplan script, and the top's by
+``flow/nhr_top/pdn.tcl`` from the bump plan. In a partition each M2 to M5
+stack has 6, 4 and 3 cuts in V2, V3 and V4. The top's M5 straps stop
+short of the pin windows (section 3).
+
+The M8 and M9 pitch is a tenth of the bump pitch. Straps of 1.5 um leave
+the 1 um that the spacing rule asks between straps of 1 um and more. With
+straps of 1.6 um at a 10 um pitch, the flow's estimate of that time read
+1.54% on VDD and 1.74% on VSS on the placed layout, against 1.04% and 1.07%
+with the present straps (r09). The platform leaves M8 and M9 without
+resistance, so they are given 10.0 ohm/um at their 0.04 um minimum width,
+which is M7's 0.401 ohm a square.
+
+The via arrays between the top's straps are given in the following table,
+counted in the final DEF of run r21. The cut pitches keep the arrays
+inside the V6 to V8 spacing rules, which the default arrays break. The
+resistance of an array follows from the cut resistances that every drop
+analysis here uses, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
+
++----------+---------------+-----------+---------+-------+-----------------+
+| Layers   | Overlap (um)  | Cut pitch | Cuts    | Array | Arrays, VDD     |
+|          |               | (um)      |         | (ohm) | and VSS         |
++==========+===============+===========+=========+=======+=================+
+| M6 to M7 | 0.544 x 0.288 | 0.078     | 4 x 7   | 0.29  | 6,083 and 6,011 |
++----------+---------------+-----------+---------+-------+-----------------+
+| M7 to M8 | 0.544 x 1.5   | 0.078     | 19 x 7  | 0.062 | 6,379 and 6,224 |
++----------+---------------+-----------+---------+-------+-----------------+
+| M8 to M9 | 1.5 x 1.5     | 0.114     | 13 x 13 | 0.037 | 6,882 and 6,660 |
++----------+---------------+-----------+---------+-------+-----------------+
+
+8.3 Partition pins
+------------------
+
+The M6 straps of a partition are its supply pins. The top's M7 straps run
+across every partition, and the top's grid places a V6 array at each
+crossing of an M7 strap with a pin of the same rail (``add_pdn_connect``
+from M6 to M7 for the partition cells). The crossings are given in the
+following table, counted in the final DEF of run r21, with each
+partition's current at the power of its own sign-off run (49.6 and
+50.2 mW).
+
++----------------+-------------------+--------------+------------+-------------+
+| Partition      | Pins of each      | M7 straps    | V6 arrays, | Current per |
+|                | rail              | across, each | each rail  | array (mA)  |
+|                |                   | rail         |            |             |
++================+===================+==============+============+=============+
+| nhr_part_south | 32, 80.0 um long  | 15           | 480        | 0.148       |
++----------------+-------------------+--------------+------------+-------------+
+| nhr_part_west  | 15, 169.0 um long | 31           | 465        | 0.154       |
++----------------+-------------------+--------------+------------+-------------+
+
+From each crossing the current spreads along the pin and down the
+partition's M5 straps, so no cell of a partition lies more than 2.7 um in
+either direction from an array.
+
+8.4 Short arm buffer bands
+--------------------------
 
 The first M5 pair stands 0.6 um in from the west edge. There it feeds the
 short rows of the short arm's input buffer band, and the M4 landings of its
@@ -304,75 +437,234 @@ from the descriptor pins and left 880 router violations, and with it
 0.9 um in, the inner pair's VSS landings lay on the header pins and left
 688.
 
+8.5 Bump plan
+-------------
+
 The bump plan script reads the die outline from the floorplan and writes
 the bump list (``bumps.csv``), the list for the grid (``bumps.tcl``) and
 the feed points in the form of sign-off's ``[power]`` sources
-(``bumps.toml``). Each M9 strap of a bump's rail whose centre lies under
-the pad is fed at the pad's centre row and 5.33 um above and below it,
-which gives 324 feed points on each rail. The floorplan step runs the
-script before the grid, and fails if a feed point lies on no M9 strap of
-its rail. ``make bumps-nhr_top`` copies the feed points to the sign-off
-configuration.
+(``bumps.toml``). The floorplan step runs the script before the grid, and
+fails if a feed point lies on no M9 strap of its rail. ``make
+bumps-nhr_top`` copies the feed points to the sign-off configuration.
 
 9 Static drop
 =============
 
-The static drop target of the top is 1.8% of the supply, from the bumps
-to the partition pins. ``make ir-nhr_top`` estimates it on the placed
-layout at the typical corner (0.70 V), which sign-off uses, and at the
-slow corner (0.63 V), with a source at every feed point. The power is an
-estimate, made up as in the following table, and the same figure serves
-both corners.
+9.1 Target and shares
+---------------------
 
-+------------------------------------------------+------------+
-| Item                                           | mW         |
-+================================================+============+
-| 6 SRAMs of 256 words at 2.0 mW, each partition | 12.0       |
-+------------------------------------------------+------------+
-| 1 SRAM of 128 x 64 at 1.2 mW, each partition   | 1.2        |
-+------------------------------------------------+------------+
-| Logic of each partition                        | 30.5       |
-+------------------------------------------------+------------+
-| Each partition                                 | 43.7       |
-+------------------------------------------------+------------+
-| Eight partitions                               | 349.6      |
-+------------------------------------------------+------------+
-| Top cells at an activity of 0.2                | about 5    |
-+------------------------------------------------+------------+
-| Total                                          | about 355  |
-+------------------------------------------------+------------+
+Static drop must not exceed 3% per rail at 1.25 times the peak workload's
+power (Bremen-NHR block specification, section 9). Drop scales with
+current, so the limit is 2.4% at the workload's own power. The two levels'
+drops add, and the limit is shared between them as the following table
+shows, in mV at the typical corner's 0.70 V, which sign-off uses.
 
-The partition logic figure is the plan's first estimate less the SRAM
-figures, and is replaced by the partitions' own power once their layouts
-exist.
++-------------------------------------+-------+--------------+---------------------+
+| Path                                | Share | mV at 0.70 V | At 1.25 x the power |
++=====================================+=======+==============+=====================+
+| Bumps to partition pins (top)       | 1.8%  | 12.6         | 2.25%               |
++-------------------------------------+-------+--------------+---------------------+
+| Partition pins to cells (partition) | 0.6%  | 4.2          | 0.75%               |
++-------------------------------------+-------+--------------+---------------------+
+| Sum                                 | 2.4%  | 16.8         | 3.0%                |
++-------------------------------------+-------+--------------+---------------------+
 
-With straps of 1.6 um at a 10 um pitch the drop was worst at the far end
-of the short arm, at pipe 7's partition. The last bump row ends 33 um
-short of that end, so the current of the end partition spreads from one
-side only through M8 and M9, which then covered 16% of the area for each
-rail. The drop fell by a fifth when the straps were widened to 2 um,
-and the grid now has twice the metal of the first one. The figures on the
-placed layout are given in the following table.
+The top takes three quarters of the limit because its grid carries the
+whole block's 580 mA up to about 40 um from a bump, while a partition's
+grid carries only its own 71 mA, and no further than 2.7 um from a V6
+array.
 
-+-------------------------------+--------------+--------------+--------------+--------------+
-| Grid                          | VDD, typical | VSS, typical | VDD, slow    | VSS, slow    |
-+===============================+==============+==============+==============+==============+
-| M8, M9 1.6 um at 10 um        | 1.54%        | 1.74%        | 1.91%        | 2.14%        |
-+-------------------------------+--------------+--------------+--------------+--------------+
-| M8, M9 1.5 um at 5 um         | 1.04%        | 1.07%        | 1.28%        | 1.31%        |
-+-------------------------------+--------------+--------------+--------------+--------------+
+9.2 Hand estimate
+-----------------
 
-With the present grid the worst node of both rails is still at pipe 7's
-partition, 7.5 mV below the supply at the typical corner.
+The drop from a bump to a partition pin was estimated by hand along the
+path from the pad through M9, M8 and M7 and the vias onto the pin. One
+rail's M9 straps cover 1.5/5 of the width, so in y they act as a sheet of
+0.401 x 5 / 1.5 = 1.34 ohm a square. The M7 straps add 3.98 ohm a square in
+parallel (1.00 together), and M8 gives 1.34 ohm a square in x. The
+spreading from a bump is taken in the geometric mean of the two, 1.16 ohm
+a square.
 
-Sign-off's ir check on the routed top of r21 (run r22) reads 3.49% on VDD
-and 2.97% on VSS at 406 mW, the partitions counted with their own runs'
-power (49.6 and 50.2 mW). Its worst nodes are the three west partitions'
-supply nodes, pipe 7's 24.4 mV below the supply, and the top's grid around
-pipe 7 reads about 2.1%. This estimate therefore reads under a third of
-sign-off's figure, at 88% of its power, and the grid misses its 1.8% share.
-Why the estimate reads so low is not known yet. Its result cannot stand
-for the grid until it agrees with sign-off's on the same layout.
+A bump at the centre of a round share of radius R, loaded evenly, drops
+I Rs / (2 pi) (ln(R / r) - (1 - r^2 / R^2) / 2) from its pad of radius r to
+the share's edge. The 171,988 um2 of the L give each bump of a rail
+4,777 um2 (R = 39 um), and a round pad of the same area has r = 9 um. At
+the far end of the short arm the current beyond the last row is taken as
+a line feed along the row, and the row's bumps, 100 um apart on each rail,
+add the spreading term in the table. The parts of the path are given in
+the following table.
+
++-------------------------------+------------------------------+--------------------+-------------+
+| Part of the path              | Model                        | Current            | Drop (mV)   |
++===============================+==============================+====================+=============+
+| V8 array under a feed point   | 0.037 ohm                    | 3.4 mA, a ninth of | 0.13        |
+|                               |                              | the worst bump     |             |
++-------------------------------+------------------------------+--------------------+-------------+
+| M9 and M8, bump to the edge   | 1.16 ohm a square,           | 23 mA, the long    | 4.2         |
+| of its share                  | r = 9 um, R = 39 um          | arm's heaviest     |             |
++-------------------------------+------------------------------+--------------------+-------------+
+| V7 array                      | 0.062 ohm                    | 0.15 mA            | 0.01        |
++-------------------------------+------------------------------+--------------------+-------------+
+| M7, up to 2.5 um to a pin     | 1.84 ohm                     | 0.15 mA            | 0.28        |
+| crossing                      |                              |                    |             |
++-------------------------------+------------------------------+--------------------+-------------+
+| V6 array onto a pin           | 0.29 ohm                     | 0.15 mA            | 0.04        |
++-------------------------------+------------------------------+--------------------+-------------+
+| Long arm, bump to pin         | sum of the above             |                    | 4.7 (0.67%) |
++-------------------------------+------------------------------+--------------------+-------------+
+| Far end, 36.5 um of partition | line feed, 5.3 uA/um2,       |                    | 3.5         |
+| beyond the last row           | 1.00 ohm a square            |                    |             |
++-------------------------------+------------------------------+--------------------+-------------+
+| Far end, spreading into the   | (I Rs / 2 pi) ln(d / 2 pi r) | 30.9 mA            | 3.3         |
+| row from bumps 100 um apart   |                              |                    |             |
++-------------------------------+------------------------------+--------------------+-------------+
+| Far end, bump to pin          | with the vias and M7         |                    | 7.3 (1.04%) |
+|                               | above                        |                    |             |
++-------------------------------+------------------------------+--------------------+-------------+
+
+The flat analysis of run r23 reads 8.3 to 9.4 mV at the cells of pipes 0
+to 4. Their own grids drop 1.9 to 2.1 mV in their sign-off runs, so
+roughly 6.4 to 7.3 mV of that is the top's. The hand estimate of 4.7 mV
+reads about two thirds of it, because it spreads the load evenly, while
+the load sits on the partitions and the elbow's bumps carry almost nothing.
+At the far end the flat analysis reads 7.6 mV on VDD and 10.3 mV on VSS at
+the top's own cells, against the estimate's 7.3 mV. The worst VSS cell
+lies in the corner 69 um from the nearest VSS bump, where the line feed is
+optimistic. The vias and M7 add about 0.5 mV in either case, so the drop
+is set by the spreading in M8 and M9.
+
+9.3 Results
+-----------
+
+The analyses of the routed layout of run r21 are given in the following
+table, at the workload's power of 405.9 mW and at 1.25 times it, at the
+typical corner. The partitions count with the power of their own sign-off
+runs, and the 1.25 x columns are the first two times 1.25. Every SRAM is
+taken as read in every cycle, at 2.0 mW for a 256-word SRAM and 1.2 mW for
+the 128 x 64, and the SRAMs have typical-only views, so every figure here
+is an estimate.
+
++-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
+| Analysis                    | Run      | VDD   | VSS   | VDD at | VSS at | Limit       | State        |
+|                             |          |       |       | 1.25 x | 1.25 x |             |              |
++=============================+==========+=======+=======+========+========+=============+==============+
+| South partition's own grid, | r21      | 0.27% | 0.30% | 0.34%  | 0.37%  | 0.6% share  | met          |
+| sign-off ir check           |          |       |       |        |        |             |              |
++-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
+| West partition's own grid,  | r21      | 0.43% | 0.46% | 0.54%  | 0.58%  | 0.6% share  | met          |
+| sign-off ir check           |          |       |       |        |        |             |              |
++-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
+| Top, sign-off ir check      | r22, r23 | 3.49% | 2.97% | 4.36%  | 3.71%  | 1.8% share  | failed, tool |
+|                             |          |       |       |        |        |             | row          |
++-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
+| Top, flow estimate in       | r23      | 3.46% | 2.97% | 4.33%  | 3.71%  | 1.8% share  | as sign-off  |
+| sign-off's model            |          |       |       |        |        |             |              |
++-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
+| Flat, top's own cells       | r23      | 1.09% | 1.47% | 1.36%  | 1.84%  | 1.8% share  | met          |
++-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
+| Flat, partitions' cells,    | r23      | 1.38% | 1.60% | 1.72%  | 2.00%  | 2.4%, 3% at | met          |
+| both levels                 |          |       |       |        |        | 1.25 x      |              |
++-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
+
+Sign-off's figure is not the grid's own. Its analysis puts a partition's
+current at the midpoint of each of the partition's M6 pin shapes. Each
+VDD pin of a west partition then draws about 4.5 mA into one node, fed
+over 1.7 and 3.7 um of the 0.288 um pin from the nearest V6 arrays, which
+alone costs about 7 mV and pulls the top's straps around it down. In the
+partition's own analysis the current of a pin passes into the partition
+through 35 via stacks along its length. Run r23 records the comparison,
+and the row ``nhr_top:ir`` in ``signoff/pending`` starts with ``tool:``.
+The flow's estimate (``make ir-nhr_top``, OpenROAD) uses the same model
+and agrees with sign-off within 1%.
+
+The flat analysis stands in for it (``make flat-ir-nhr_top``). It joins
+the top's and every partition's cells and supply wiring into one DEF, gives
+every cell the power of its own level's sign-off run, and feeds each rail
+at the 324 feed points alone. It fails where a rail exceeds 3% at 1.25
+times the power, or where the top's own cells exceed 1.8%. By it, both
+levels together stay within the specification's limit, and the top's own
+cells within the top's share. The IR sum script still adds sign-off's top
+figure to each partition's own and reads 4.89% on VDD and 4.28% on VSS at
+1.25 times the power (r22), so its row ``ir_sum`` in ``signoff/pending``
+follows the tool row.
+
+The worst nodes are given in the following table.
+
++--------------------------------+------+----------+-----------------------------------+------------------+
+| Analysis                       | Rail | Drop     | Node                              | Location (um)    |
++================================+======+==========+===================================+==================+
+| Sign-off ir check, r22 and r23 | VDD  | 24.4 mV  | g_west[7].u_part                  | (96.51, 420.009) |
++--------------------------------+------+----------+-----------------------------------+------------------+
+| Sign-off ir check, r22 and r23 | VSS  | 20.8 mV  | g_west[7].u_part                  | (96.51, 419.625) |
++--------------------------------+------+----------+-----------------------------------+------------------+
+| Flat, top's own cells, r23     | VDD  | 7.63 mV  | output17069                       | (183.90, 445.77) |
++--------------------------------+------+----------+-----------------------------------+------------------+
+| Flat, top's own cells, r23     | VSS  | 10.28 mV | PHY_EDGE_ROW_1657_1_1_Right_12006 | (9.94, 447.66)   |
++--------------------------------+------+----------+-----------------------------------+------------------+
+| Flat, partitions' cells, r23   | VDD  | 9.65 mV  | p7_34565, pipe 7                  | (180.86, 438.28) |
++--------------------------------+------+----------+-----------------------------------+------------------+
+| Flat, partitions' cells, r23   | VSS  | 11.23 mV | p7_160893, pipe 7                 | (16.00, 436.39)  |
++--------------------------------+------+----------+-----------------------------------+------------------+
+
+In sign-off's voltage file of run r23 the top's own cells read up to
+14.9 mV (2.13%) on VDD, at (92.5, 465.2) um, next to the partition nodes
+that its model pulls down.
+
+9.4 Drop maps
+-------------
+
+The maps show the worst node in each 3 um square, with the outline, the
+partitions, the bumps of the rail (white squares) and the worst node
+(magenta ring). Grey squares hold no node. Sign-off's files hold one node
+for each partition, so its partitions are grey, and in the flat analysis
+the SRAMs are. ``make drop-maps-nhr_top`` draws them with
+``scripts/drop_map.py`` from sign-off's voltage files (``SIGNOFF_OUT``,
+or ``DROP_MAP_SIGNOFF`` for the folder itself) and from the flat
+analysis.
+
+The following map is drawn from the VDD voltage file of sign-off's ir
+check in run r23.
+
+.. image:: images/nhr_top_drop_VDD.png
+   :width: 640px
+   :alt: VDD drop of nhr_top in sign-off's ir check, run r23
+
+The following map is drawn from the VSS voltage file of the same run.
+
+.. image:: images/nhr_top_drop_VSS.png
+   :width: 640px
+   :alt: VSS drop of nhr_top in sign-off's ir check, run r23
+
+The following map is drawn from the VDD voltage file of the flat analysis
+of run r23.
+
+.. image:: images/nhr_top_flat_drop_VDD.png
+   :width: 640px
+   :alt: VDD drop of the flat analysis, run r23
+
+The following map is drawn from the VSS voltage file of the flat analysis
+of run r23.
+
+.. image:: images/nhr_top_flat_drop_VSS.png
+   :width: 640px
+   :alt: VSS drop of the flat analysis, run r23
+
+9.5 Far end of the short arm
+----------------------------
+
+The last bump row of the short arm stands at y = 425 um and its pads end at
+433 um, while the die ends at 465.5 um, about 40 um beyond the row. Pipe
+7's partition reaches y = 461.5 um. The current of this band reaches the
+grid from one side only, so the last row's bumps carry the most current
+of any (section 8.1), and the top's worst cells of both rails lie there.
+The worst VSS cell, at (9.9, 447.7) um, reads 10.28 mV (1.47%) and stands
+69 um from the nearest VSS bump. The worst VDD cell, at (183.9, 445.8) um,
+reads 7.63 mV (1.09%). The end of the long arm lies 24 um beyond its last
+bump column and reads at most 7.3 mV.
+
+The grid has not been changed for this. The bump array is fixed by the
+package, so the remedy lies in the grid, with wider or denser M8 and M9
+straps over the last 40 um of the short arm, as run r22 noted.
 
 10 Results
 ==========

@@ -44,7 +44,7 @@ partition, and each draws about 4.5 mA into the node at x = 96.51 um. The
 nearest M7 straps cross 1.7 and 3.7 um away, so the current flows along
 the 0.288 um M6 strap (0.38 ohm a square) from both sides. That alone
 costs about 7 mV, and it pulls the top's M7 straps over the partition
-down with it. The south partitions' straps are 80 um long and number 31,
+down with it. The south partitions' straps are 80 um long and number 32,
 so each carries about 1.6 mA and the effect is smaller there. The partition's
 own analysis (its sign-off run r21) shows how the current really enters.
 The strap at y = 38.697 um passes 7.4 mA into the partition through 35 via

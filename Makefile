@@ -407,6 +407,9 @@ CELL_GDS       += $(BLOCK_GDS)
 
 $(BUILD)/final.gds: $(BLOCK_GDS)
 
+$(BLOCK_GDS):
+	$(MAKE) --no-print-directory final-$(word 2,$(subst /, ,$@))
+
 export TYPICAL_LIBS
 
 # Static drop from the bumps, modelled as the sign-off analysis models it,

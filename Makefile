@@ -39,7 +39,7 @@ ci-flow:
 PARTITIONS     := nhr_part_south nhr_part_west
 SIGNOFF_TOP    ?= final-nhr_top signoff-nhr_top scan-sim-nhr_top channels-nhr_top \
                   slvt-nhr_top utilization-nhr_top ir-sum-nhr_top flat-ir-nhr_top \
-                  flat-timing-nhr_top
+                  flat-timing-nhr_top final-sim-nhr_top
 
 .PHONY: signoff signoff-nhr_top
 
@@ -559,3 +559,4 @@ xcheck:
 
 include mk/handoff.mk
 include mk/drop_map.mk
+include mk/final_sim.mk

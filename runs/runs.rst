@@ -43,5 +43,8 @@ r21  nhr_part_west  27269bf  sign-off, whole   +14.6     0        +9.6      0   
 r21  nhr_top        a5e7324  change stage      +2.5      0        +3.3      1 track   0      171,988, 36.8%
 r22  nhr_top        a5e7324  sign-off, whole   +7.4      0        +5.5      1 track   54,126 171,988, sign-off FAIL
 r23  nhr_top        a5e7324  drop analyses     --        --       --        --        --     171,988, drop model found
+r24  nhr_part_south 9618903  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r24  nhr_part_west  a704499  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
+r24  nhr_top        a704499  sign-off, whole   +7.4      0        +5.5      1 track   1      171,988, sign-off OPEN
 r25  all levels     a5e7324  final netlist sim --        --       --        --        --     171,988, bench PASS
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

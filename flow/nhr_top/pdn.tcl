@@ -94,6 +94,61 @@ foreach obstruction $window_obstructions {
     odb::dbObstruction_destroy $obstruction
 }
 
+# The topmost rail pieces of the long arm's inner margin, between the header
+# windows, lie too close to the notch edge for the regular via stacks.
+# pdngen reaches each by an M5 sliver 24 nm wide in the middle of the
+# channel, and the V5 cut that joins it to the M6 strap cannot be enclosed
+# (V5.M5.EN.1). Each sliver is widened to a full M5 strap, and its cut to
+# the M6 strap is replaced by the strap crossing's own.
+set strap_via [$block findVia via5_6_120_288_1_2_58_322]
+set m6 [[ord::get_db_tech] findLayer M6]
+set half_strap [ord::microns_to_dbu 0.06]
+set widened 0
+foreach net_name {VDD VSS} {
+    foreach wire [[$block findNet $net_name] getSWires] {
+        set slivers {}
+        set cuts {}
+        set straps {}
+        foreach box [$wire getWires] {
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via ne "NULL" && [$via getName] eq "via5_6_24_288_1_1_58_322"} {
+                    lappend cuts $box
+                }
+            } elseif {[$box getTechLayer] eq $m5 && [$box getDX] < 2 * $half_strap} {
+                lappend slivers $box
+            } elseif {[$box getTechLayer] eq $m6} {
+                lappend straps [list [$box yMin] [$box yMax]]
+            }
+        }
+        foreach sliver $slivers {
+            set x [expr {([$sliver xMin] + [$sliver xMax]) / 2}]
+            set y_min [$sliver yMin]
+            set y_max [$sliver yMax]
+            set kept {}
+            foreach cut $cuts {
+                if {[$cut xMin] >= [$sliver xMin] && [$cut xMax] <= [$sliver xMax]} {
+                    odb::dbSBox_destroy $cut
+                } else {
+                    lappend kept $cut
+                }
+            }
+            set cuts $kept
+            odb::dbSBox_destroy $sliver
+            odb::dbSBox_create $wire $m5 [expr {$x - $half_strap}] $y_min [expr {$x + $half_strap}] \
+                $y_max STRIPE
+            foreach strap $straps {
+                lassign $strap strap_min strap_max
+                if {$strap_min >= $y_min && $strap_max <= $y_max} {
+                    odb::dbSBox_create $wire $strap_via $x [expr {($strap_min + $strap_max) / 2}] STRIPE
+                }
+            }
+            incr widened
+        }
+    }
+}
+puts "flow: $widened M5 slivers widened to straps"
+
 # --------------------------------------------------------------------------
 # Feed points
 # --------------------------------------------------------------------------

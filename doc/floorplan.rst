@@ -373,7 +373,11 @@ The partitions' grid is built by ``flow/common/pdn.tcl`` with the M5
 offset set in each partition's floorplan script, and the top's by
 ``flow/nhr_top/pdn.tcl`` from the bump plan. In a partition each M2 to M5
 stack has 6, 4 and 3 cuts in V2, V3 and V4. The top's M5 straps stop
-short of the pin windows (section 3).
+short of the pin windows (section 3). The topmost rail pieces of the long arm's inner
+margin, between the header windows, lie too close to the notch edge for
+the regular via stacks. pdngen reaches each by a 24 nm M5 sliver in the
+middle of the channel, which the grid script widens to a full strap with
+a 1 x 2 V5 array to the M6 strap (run r26).
 
 The M8 and M9 pitch is a tenth of the bump pitch. Straps of 1.5 um leave
 the 1 um that the spacing rule asks between straps of 1 um and more. With

@@ -42,20 +42,24 @@ SIGNOFF_TOP    ?= final-nhr_top signoff-nhr_top scan-sim-nhr_top channels-nhr_to
                   flat-timing-nhr_top final-sim-nhr_top
 
 # SIGNOFF_JOBS sets the sign-off command's cores apart from the flow's
-# pinned THREADS, and SIGNOFF_ARGS adds options such as --record to every run.
-SIGNOFF_JOBS   ?= $(THREADS)
-SIGNOFF_ARGS   ?=
+# pinned THREADS. SIGNOFF_ARGS adds options such as --record to every run,
+# and SIGNOFF_PARTITION_ARGS and SIGNOFF_TOP_ARGS to one kind of level, so
+# that the partitions can run with --release while the top has open items.
+SIGNOFF_JOBS           ?= $(THREADS)
+SIGNOFF_ARGS           ?=
+SIGNOFF_PARTITION_ARGS ?=
+SIGNOFF_TOP_ARGS       ?=
 
 .PHONY: signoff signoff-nhr_top
 
 signoff-nhr_top:
-	signoff run signoff/nhr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/nhr_top
+	signoff run signoff/nhr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_TOP_ARGS) --out build/signoff/nhr_top
 
 signoff:
 	status=0; \
 	for block in $(PARTITIONS); do \
 	  $(MAKE) --no-print-directory BLOCK=$$block final abstract || { status=1; continue; }; \
-	  signoff run signoff/$$block.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$$block || status=1; \
+	  signoff run signoff/$$block.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_PARTITION_ARGS) --out build/signoff/$$block || status=1; \
 	  $(MAKE) --no-print-directory BLOCK=$$block scan-sim || status=1; \
 	done; \
 	for target in $(SIGNOFF_TOP); do \

@@ -319,7 +319,9 @@ equiv: $(BUILD)/$(EQUIV_STAGE).v
 # --------------------------------------------------------------------------
 
 # IMAGE_STAGE names the layout drawn (placed, cts or final), IMAGE_DEF=FILE
-# any other layout of the block.
+# any other layout of the block. The LEF paths are absolute because the
+# layout viewer reads a relative one from the DEF's folder, and the
+# partitions' abstracts then came out empty.
 IMAGE_STAGE    ?= final
 IMAGE_DEF      ?= $(BUILD)/$(IMAGE_STAGE).def
 
@@ -329,7 +331,7 @@ image: $(BUILD)/$(DESIGN).png
 
 $(BUILD)/$(DESIGN).png: $(IMAGE_DEF) scripts/layout_image.py
 	klayout -zz -r scripts/layout_image.py -rd def_file=$(IMAGE_DEF) -rd png=$@ \
-	  -rd lefs="$(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS)" 2>&1 | tee $(LOGS)/image.log
+	  -rd lefs="$(abspath $(TECH_LEF) $(SC_LEFS) $(MACRO_LEFS))" 2>&1 | tee $(LOGS)/image.log
 
 # --------------------------------------------------------------------------
 # Scan shift simulation

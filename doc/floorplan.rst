@@ -23,7 +23,7 @@ The layout script derives the outline from the partition abstracts, so it
 follows the partitions' own floorplans. With partitions of W x H um
 (south) and H x W' um (west), five south and three west partitions and
 12 um channels, the figures are derived as in the following table. The
-values are those of the last placement, with a south partition of
+values are those of the final layout of r27, with a south partition of
 80.028 x 169.02 um and a west partition of 169.02 x 80.19 um.
 
 +---------------------------+----------------------------------------+-------------+
@@ -34,7 +34,7 @@ values are those of the last placement, with a south partition of
 | First partition origin    | elbow + 12, down to the 0.048 grid     | 196.992     |
 +---------------------------+----------------------------------------+-------------+
 | Partition pitch           | end of the partition before + 12, down | 92.016 to   |
-|                           | to the 0.048 grid                      | 92.208      |
+|                           | to the 0.048 grid                      | 92.160      |
 +---------------------------+----------------------------------------+-------------+
 | Die width                 | origin of pipe 4 + W + 4               | 649.084     |
 +---------------------------+----------------------------------------+-------------+
@@ -58,9 +58,10 @@ The partition of pipe p is found as the block instance that receives
 the west arm, each arm in pipe order from the elbow. Partition origins lie
 on the 48 nm pitch of M4 and M5, so their pins land on the top's tracks.
 Each origin is snapped down from the end of the partition before it (the
-elbow for the first), so that no channel is wider than 12 um. The channels
-are 11.970 to 11.988 um wide. When every origin was snapped on its own
-from the ideal pitch, two channels came out at 12.036 and 12.018 um.
+elbow for the first), so that no channel is wider than 12 um. The channel
+check of r27 reads 11.970 to 11.988 um on the final layout. When every
+origin was snapped on its own from the ideal pitch, two channels came out
+at 12.036 and 12.018 um.
 
 The orientation is read from the abstract. A south partition is mirrored
 in y if its descriptor pins are not on its south half, and in x if its
@@ -303,16 +304,16 @@ points (section 8.2), because pdngen takes a strap's offset as its centre
 line and the grid script passes it the strap's edge. Every feed point
 therefore lies on the east edge of its strap. The floorplan step's check
 counts a point on the edge as on the strap, sign-off's analysis took the
-points as they are (r22, r23), and the flat analysis places its sources on
-the strap centre lines.
+points as they are (r22 to r24 and r27), and the flat analysis places its
+sources on the strap centre lines.
 
-The workload's 405.9 mW is 579.8 mA on each rail at 0.70 V, or 16.1 mA
-for each bump on average. The current of single bumps was summed from the
-current files of the flat analysis of run r23 (section 9.3). For every
-feed point, the currents of the grid segments that leave it were added up,
-and the nine feed points of a bump were added together. Over all feed
-points the sums come to 579.8 mA on each rail, the whole load. The
-results are given in the following table.
+The workload's 404.8 mW (run r27) is 578.3 mA on each rail at 0.70 V, or
+16.1 mA for each bump on average. The current of single bumps was summed
+from the current files of the flat analysis of run r27 (section 9.3). For
+every feed point, the currents of the grid segments that leave its source
+were added up, and the nine feed points of a bump were added together.
+Over all feed points the sums come to 578.3 mA on each rail, the whole
+load. The results are given in the following table.
 
 +-----------------------------+-----------------------+----------------------+
 | Bumps                       | VDD (mA)              | VSS (mA)             |
@@ -321,17 +322,17 @@ results are given in the following table.
 +-----------------------------+-----------------------+----------------------+
 | Elbow, 8 of each rail       | 0.1 to 9.8            | 0.3 to 8.5           |
 +-----------------------------+-----------------------+----------------------+
-| Long arm east of the elbow, | 14.0 to 23.3          | 12.5 to 25.2         |
+| Long arm east of the elbow, | 14.0 to 23.2          | 12.5 to 25.2         |
 | 18 of each rail             |                       |                      |
 +-----------------------------+-----------------------+----------------------+
-| Short arm above the elbow,  | 13.9 to 29.7          | 13.5 to 30.9         |
+| Short arm above the elbow,  | 13.9 to 29.6          | 13.5 to 30.7         |
 | 10 of each rail             |                       |                      |
 +-----------------------------+-----------------------+----------------------+
-| Worst                       | 29.7 at (125, 425) um | 30.9 at (75, 425) um |
+| Worst                       | 29.6 at (125, 425) um | 30.7 at (75, 425) um |
 +-----------------------------+-----------------------+----------------------+
 
 The elbow's bumps carry little, because the top's own cells draw only
-about 7 mW. The last row of the short arm carries the most, since it also
+about 6 mW. The last row of the short arm carries the most, since it also
 feeds the 40 um beyond it (section 9.5).
 
 8.2 Straps
@@ -339,7 +340,7 @@ feeds the 40 um beyond it (section 9.5).
 
 The straps of both levels are given in the following table. The VDD and
 VSS columns give the centre line of the first strap of each rail from the
-level's own origin, read from the routed DEFs of run r21. The partition
+level's own origin, read from the routed DEFs of run r27. The partition
 grid starts each pair with VSS and the top's grid with VDD.
 
 +-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
@@ -388,7 +389,7 @@ resistance, so they are given 10.0 ohm/um at their 0.04 um minimum width,
 which is M7's 0.401 ohm a square.
 
 The via arrays between the top's straps are given in the following table,
-counted in the final DEF of run r21. The cut pitches keep the arrays
+counted in the final DEF of run r27. The cut pitches keep the arrays
 inside the V6 to V8 spacing rules, which the default arrays break. The
 resistance of an array follows from the cut resistances that every drop
 analysis here uses, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
@@ -411,8 +412,8 @@ The M6 straps of a partition are its supply pins. The top's M7 straps run
 across every partition, and the top's grid places a V6 array at each
 crossing of an M7 strap with a pin of the same rail (``add_pdn_connect``
 from M6 to M7 for the partition cells). The crossings are given in the
-following table, counted in the final DEF of run r21, with each
-partition's current at the power of its own sign-off run (49.6 and
+following table, counted in the final DEF of run r27, with each
+partition's current at the power of its own sign-off run of r27 (49.6 and
 50.2 mW).
 
 +----------------+-------------------+--------------+------------+-------------+
@@ -519,56 +520,58 @@ the following table.
 | Far end, 36.5 um of partition | line feed, 5.3 uA/um2,       |                    | 3.5         |
 | beyond the last row           | 1.00 ohm a square            |                    |             |
 +-------------------------------+------------------------------+--------------------+-------------+
-| Far end, spreading into the   | (I Rs / 2 pi) ln(d / 2 pi r) | 30.9 mA            | 3.3         |
+| Far end, spreading into the   | (I Rs / 2 pi) ln(d / 2 pi r) | 30.7 mA            | 3.2         |
 | row from bumps 100 um apart   |                              |                    |             |
 +-------------------------------+------------------------------+--------------------+-------------+
-| Far end, bump to pin          | with the vias and M7         |                    | 7.3 (1.04%) |
+| Far end, bump to pin          | with the vias and M7         |                    | 7.2 (1.03%) |
 |                               | above                        |                    |             |
 +-------------------------------+------------------------------+--------------------+-------------+
 
-The flat analysis of run r23 reads 8.3 to 9.4 mV at the cells of pipes 0
+The flat analysis of run r27 reads 8.3 to 9.4 mV at the cells of pipes 0
 to 4. Their own grids drop 1.9 to 2.1 mV in their sign-off runs, so
 roughly 6.4 to 7.3 mV of that is the top's. The hand estimate of 4.7 mV
 reads about two thirds of it, because it spreads the load evenly, while
 the load sits on the partitions and the elbow's bumps carry almost nothing.
-At the far end the flat analysis reads 7.6 mV on VDD and 10.3 mV on VSS at
-the top's own cells, against the estimate's 7.3 mV. The worst VSS cell
-lies in the corner 69 um from the nearest VSS bump, where the line feed is
+At the far end the flat analysis reads 7.6 mV on VDD and 9.2 mV on VSS at
+the top's own cells, against the estimate's 7.2 mV. The worst VSS cell
+lies in the corner 71 um from the nearest VSS bump, where the line feed is
 optimistic. The vias and M7 add about 0.5 mV in either case, so the drop
 is set by the spreading in M8 and M9.
 
 9.3 Results
 -----------
 
-The analyses of the routed layout of run r21 are given in the following
-table, at the workload's power of 405.9 mW and at 1.25 times it, at the
-typical corner. The partitions count with the power of their own sign-off
-runs, and the 1.25 x columns are the first two times 1.25. Every SRAM is
-taken as read in every cycle, at 2.0 mW for a 256-word SRAM and 1.2 mW for
-the 128 x 64, and the SRAMs have typical-only views, so every figure here
-is an estimate.
+The analyses of the final layout of run r27 are given in the following
+table, at the workload's power of 404.8 mW in the top's sign-off run of r27
+and at 1.25 times it, at the typical corner. The flow's estimate was not
+run in r27, and its row is that of r23 on the layout of r21. The partitions
+count with the power of their own sign-off runs, and the 1.25 x columns are
+the first two times 1.25. Every SRAM is taken as read in every cycle, at
+2.0 mW for a 256-word SRAM and 1.2 mW for the 128 x 64, and the SRAMs have
+typical-only views, so every figure here is an estimate.
 
-+-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
-| Analysis                    | Run      | VDD   | VSS   | VDD at | VSS at | Limit       | State        |
-|                             |          |       |       | 1.25 x | 1.25 x |             |              |
-+=============================+==========+=======+=======+========+========+=============+==============+
-| South partition's own grid, | r21      | 0.27% | 0.30% | 0.34%  | 0.37%  | 0.6% share  | met          |
-| sign-off ir check           |          |       |       |        |        |             |              |
-+-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
-| West partition's own grid,  | r21      | 0.43% | 0.46% | 0.54%  | 0.58%  | 0.6% share  | met          |
-| sign-off ir check           |          |       |       |        |        |             |              |
-+-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
-| Top, sign-off ir check      | r22, r23 | 3.49% | 2.97% | 4.36%  | 3.71%  | 1.8% share  | failed, tool |
-|                             |          |       |       |        |        |             | row          |
-+-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
-| Top, flow estimate in       | r23      | 3.46% | 2.97% | 4.33%  | 3.71%  | 1.8% share  | as sign-off  |
-| sign-off's model            |          |       |       |        |        |             |              |
-+-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
-| Flat, top's own cells       | r23      | 1.09% | 1.47% | 1.36%  | 1.84%  | 1.8% share  | met          |
-+-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
-| Flat, partitions' cells,    | r23      | 1.38% | 1.60% | 1.72%  | 2.00%  | 2.4%, 3% at | met          |
-| both levels                 |          |       |       |        |        | 1.25 x      |              |
-+-----------------------------+----------+-------+-------+--------+--------+-------------+--------------+
++-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
+| Analysis                    | Run       | VDD   | VSS   | VDD at | VSS at | Limit       | State        |
+|                             |           |       |       | 1.25 x | 1.25 x |             |              |
++=============================+===========+=======+=======+========+========+=============+==============+
+| South partition's own grid, | r27       | 0.27% | 0.30% | 0.34%  | 0.37%  | 0.6% share  | met          |
+| sign-off ir check           |           |       |       |        |        |             |              |
++-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
+| West partition's own grid,  | r27       | 0.43% | 0.46% | 0.54%  | 0.58%  | 0.6% share  | met          |
+| sign-off ir check           |           |       |       |        |        |             |              |
++-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
+| Top, sign-off ir check      | r27       | 3.49% | 2.97% | 4.36%  | 3.71%  | 1.8% share  | failed, tool |
+|                             |           |       |       |        |        |             | row          |
++-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
+| Top, flow estimate in       | r23,      | 3.46% | 2.97% | 4.33%  | 3.71%  | 1.8% share  | as sign-off  |
+| sign-off's model            | layout of |       |       |        |        |             |              |
+|                             | r21       |       |       |        |        |             |              |
++-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
+| Flat, top's own cells       | r27       | 1.09% | 1.31% | 1.36%  | 1.64%  | 1.8% share  | met          |
++-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
+| Flat, partitions' cells,    | r27       | 1.38% | 1.57% | 1.72%  | 1.96%  | 2.4%, 3% at | met          |
+| both levels                 |           |       |       |        |        | 1.25 x      |              |
++-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
 
 Sign-off's figure is not the grid's own. Its analysis puts a partition's
 current at the midpoint of each of the partition's M6 pin shapes. Each
@@ -579,7 +582,7 @@ partition's own analysis the current of a pin passes into the partition
 through 35 via stacks along its length. Run r23 records the comparison,
 and the row ``nhr_top:ir`` in ``signoff/pending`` starts with ``tool:``.
 The flow's estimate (``make ir-nhr_top``, OpenROAD) uses the same model
-and agrees with sign-off within 1%.
+and agreed with sign-off within 1% on the layout of r21 (r23).
 
 The flat analysis stands in for it (``make flat-ir-nhr_top``). It joins
 the top's and every partition's cells and supply wiring into one DEF, gives
@@ -589,29 +592,29 @@ times the power, or where the top's own cells exceed 1.8%. By it, both
 levels together stay within the specification's limit, and the top's own
 cells within the top's share. The IR sum script still adds sign-off's top
 figure to each partition's own and reads 4.89% on VDD and 4.28% on VSS at
-1.25 times the power (r22), so its row ``ir_sum`` in ``signoff/pending``
+1.25 times the power (r27), so its row ``ir_sum`` in ``signoff/pending``
 follows the tool row.
 
-The worst nodes are given in the following table.
+The worst nodes of run r27 are given in the following table.
 
-+--------------------------------+------+----------+-----------------------------------+------------------+
-| Analysis                       | Rail | Drop     | Node                              | Location (um)    |
-+================================+======+==========+===================================+==================+
-| Sign-off ir check, r22 and r23 | VDD  | 24.4 mV  | g_west[7].u_part                  | (96.51, 420.009) |
-+--------------------------------+------+----------+-----------------------------------+------------------+
-| Sign-off ir check, r22 and r23 | VSS  | 20.8 mV  | g_west[7].u_part                  | (96.51, 419.625) |
-+--------------------------------+------+----------+-----------------------------------+------------------+
-| Flat, top's own cells, r23     | VDD  | 7.63 mV  | output17069                       | (183.90, 445.77) |
-+--------------------------------+------+----------+-----------------------------------+------------------+
-| Flat, top's own cells, r23     | VSS  | 10.28 mV | PHY_EDGE_ROW_1657_1_1_Right_12006 | (9.94, 447.66)   |
-+--------------------------------+------+----------+-----------------------------------+------------------+
-| Flat, partitions' cells, r23   | VDD  | 9.65 mV  | p7_34565, pipe 7                  | (180.86, 438.28) |
-+--------------------------------+------+----------+-----------------------------------+------------------+
-| Flat, partitions' cells, r23   | VSS  | 11.23 mV | p7_160893, pipe 7                 | (16.00, 436.39)  |
-+--------------------------------+------+----------+-----------------------------------+------------------+
++------------------------------+------+----------+--------------------------------------+------------------+
+| Analysis                     | Rail | Drop     | Node                                 | Location (um)    |
++==============================+======+==========+======================================+==================+
+| Sign-off ir check            | VDD  | 24.4 mV  | g_west[7].u_part                     | (96.51, 420.009) |
++------------------------------+------+----------+--------------------------------------+------------------+
+| Sign-off ir check            | VSS  | 20.8 mV  | g_west[7].u_part                     | (96.51, 419.625) |
++------------------------------+------+----------+--------------------------------------+------------------+
+| Flat, top's own cells        | VDD  | 7.63 mV  | output17234                          | (183.90, 445.77) |
++------------------------------+------+----------+--------------------------------------+------------------+
+| Flat, top's own cells        | VSS  | 9.16 mV  | PHY_EDGE_ROW_1635_1_left_Right_11607 | (2.11, 441.72)   |
++------------------------------+------+----------+--------------------------------------+------------------+
+| Flat, partitions' cells      | VDD  | 9.64 mV  | p7_34565, pipe 7                     | (180.86, 438.28) |
++------------------------------+------+----------+--------------------------------------+------------------+
+| Flat, partitions' cells      | VSS  | 10.99 mV | p7_160893, pipe 7                    | (16.00, 436.39)  |
++------------------------------+------+----------+--------------------------------------+------------------+
 
-In sign-off's voltage file of run r23 the top's own cells read up to
-14.9 mV (2.13%) on VDD, at (92.5, 465.2) um, next to the partition nodes
+In sign-off's voltage file of run r27 the top's own cells read up to
+14.9 mV (2.12%) on VDD, at (92.5, 465.2) um, next to the partition nodes
 that its model pulls down.
 
 9.4 Drop maps
@@ -627,31 +630,31 @@ or ``DROP_MAP_SIGNOFF`` for the folder itself) and from the flat
 analysis.
 
 The following map is drawn from the VDD voltage file of sign-off's ir
-check in run r23.
+check in run r27.
 
 .. image:: images/nhr_top_drop_VDD.png
    :width: 640px
-   :alt: VDD drop of nhr_top in sign-off's ir check, run r23
+   :alt: VDD drop of nhr_top in sign-off's ir check, run r27
 
 The following map is drawn from the VSS voltage file of the same run.
 
 .. image:: images/nhr_top_drop_VSS.png
    :width: 640px
-   :alt: VSS drop of nhr_top in sign-off's ir check, run r23
+   :alt: VSS drop of nhr_top in sign-off's ir check, run r27
 
 The following map is drawn from the VDD voltage file of the flat analysis
-of run r23.
+of run r27.
 
 .. image:: images/nhr_top_flat_drop_VDD.png
    :width: 640px
-   :alt: VDD drop of the flat analysis, run r23
+   :alt: VDD drop of the flat analysis, run r27
 
 The following map is drawn from the VSS voltage file of the flat analysis
-of run r23.
+of run r27.
 
 .. image:: images/nhr_top_flat_drop_VSS.png
    :width: 640px
-   :alt: VSS drop of the flat analysis, run r23
+   :alt: VSS drop of the flat analysis, run r27
 
 9.5 Far end of the short arm
 ----------------------------
@@ -661,10 +664,11 @@ The last bump row of the short arm stands at y = 425 um and its pads end at
 7's partition reaches y = 461.5 um. The current of this band reaches the
 grid from one side only, so the last row's bumps carry the most current
 of any (section 8.1), and the top's worst cells of both rails lie there.
-The worst VSS cell, at (9.9, 447.7) um, reads 10.28 mV (1.47%) and stands
-69 um from the nearest VSS bump. The worst VDD cell, at (183.9, 445.8) um,
-reads 7.63 mV (1.09%). The end of the long arm lies 24 um beyond its last
-bump column and reads at most 7.3 mV.
+In the flat analysis of run r27 the worst VSS cell, at (2.1, 441.7) um,
+reads 9.16 mV (1.31%) and stands 71 um from the nearest VSS bump. The
+worst VDD cell, at (183.9, 445.8) um, reads 7.63 mV (1.09%). The end of
+the long arm lies 24 um beyond its last bump column. There the cells of
+pipe 4 read at most 8.0 mV and the top's own cells 6.2 mV.
 
 The grid has not been changed for this. The bump array is fixed by the
 package, so the remedy lies in the grid, with wider or denser M8 and M9
@@ -674,7 +678,8 @@ straps over the last 40 um of the short arm, as run r22 noted.
 ==========
 
 The top was last built from synthesis through routing, the change stage
-and the GDS in run r21, with both partitions' views and netlists from their
+and the GDS in run r27, from an empty build folder at commit cd0d9a5 with
+the grid of r26, and with both partitions' views and netlists from their
 signed-off layouts. The figures are given in the following table. They rest
 on abstracts of the partitions and on the flow's own extraction, and are
 estimates.
@@ -686,33 +691,34 @@ estimates.
 +--------------------------------------------+------------------------------+
 | Port buffers                               | 2,730 inputs, 4,395 outputs  |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after placement    | +88.0 ps (TNS 0)             |
+| Setup WNS, slow corner, after placement    | +50.0 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after the tree     | +15.7 ps (TNS 0)             |
+| Setup WNS, slow corner, after the tree     | +16.1 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Hold buffers after the tree and on global  | 3,060 and 273                |
-| routes, delay cells in the change stage    | 3                            |
+| Hold buffers after the tree and on global  | 18 and 42                    |
+| routes, delay cells in the change stage    | 639                          |
 +--------------------------------------------+------------------------------+
-| Global route overflow, final               | one edge one track over its  |
-|                                            | adjusted capacity, free      |
-|                                            | tracks left                  |
+| Global route overflow, final               | no edge over its adjusted    |
+|                                            | capacity, free tracks left   |
+|                                            | on every edge                |
 +--------------------------------------------+------------------------------+
 | Router violations, routing and change      | 0 and 0                      |
 | stage                                      |                              |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, final              | +2.5 ps (TNS 0)              |
+| Setup WNS, slow corner, final              | +3.9 ps (TNS 0)              |
 +--------------------------------------------+------------------------------+
-| Hold WNS, final, slow and fast corner      | +32.1 ps and +3.3 ps         |
+| Hold WNS, final, slow and fast corner      | +24.1 ps and +5.7 ps         |
 +--------------------------------------------+------------------------------+
-| Utilization, final                         | 36.8%, 21,079 cells          |
+| Utilization, final                         | 36.8%, 18,729 cells          |
 +--------------------------------------------+------------------------------+
 
-The layout of r21 is shown in the following picture, drawn from the final
-DEF by ``make image-nhr_top``, with the partitions as their outlines.
+The layout of r27 is shown in the following picture, drawn from the final
+DEF by ``make image-nhr_top``, with the partitions drawn as their
+abstracts.
 
 .. image:: images/nhr_top.png
    :width: 480px
-   :alt: routed nhr_top of run r21
+   :alt: routed nhr_top of run r27
 
 Three faults of the earlier rounds were mended. The partitions' abstracts
 blocked M1 to M6 from 0.023 um below to 0.023 um above their outlines, so
@@ -726,12 +732,17 @@ to 6,872 buffers, most of them in the inner margins, and the global route
 then asked up to 613% of what detailed routing can fill near pipe 7's
 header pins. With the partition clock pins set between their port hold
 limits (section 6) and the repair mending only the ends that miss
-(section 7), it added 4.
+(section 7), it added 4 in run r18.
 
-The change stage's flat step (section 7) found no path under its 3 ps
-margin on this layout, in any mode at either corner, and the top's own
-timing gave three ends under 3 ps a delay cell each. Run r22 is the top's
-whole sign-off run on it.
+On the layout of r27 the change stage's flat step (section 7) found 465
+partition pins under its 3 ps margin. The worst were a scan input of pipe
+5 at -12.2 ps (shift, slow corner) and descriptor inputs of pipe 7 at
+-8.5 ps (func and mbist, fast corner). Together with the ends under 3 ps
+in the top's own timing, 605 pins took 639 delay cells, and none was left
+to the repair. They are 598 descriptor pins and 7 scan inputs, all of
+pipes 5 to 7. In the top's whole sign-off run of r27 the worst setup
+slack on this layout is +5.0 ps (func and mbist, slow corner) and the
+worst hold slack +5.6 ps (fast corner).
 
 11 Checks across the levels
 ===========================

@@ -20,9 +20,14 @@ Bremen-NHR interface specification.
 
 Both partitions are signed off. Their layouts are those of runs r15
 (south) and r17 (west), and both ended a whole sign-off run with SIGNOFF
-PASS in r21. The top was built in r21, and its whole sign-off run (r22)
-failed the static drop and DRC checks, so the macro as a whole is not
-signed off. Section 10 lists what is open.
+PASS again in r27. The top's layout is that of r26, built again from an
+empty build folder in r27 (commit cd0d9a5). Its whole sign-off run of r27
+passed 27 checks and ended with SIGNOFF FAIL, so the macro as a whole is
+not signed off. The static drop check stays open on its tool row. The DRC
+check found no marker beyond the rule classes that stock blocks break too,
+in the 611 of 3,055 windows that the deck ran, and failed only because the
+pending row ``nhr_top:drc`` had nothing left under it. That row has been
+removed since. Section 10 lists what is open.
 
 The corners named in these notes are given in the following table.
 
@@ -41,7 +46,7 @@ typical    TT                 0.70 V    25 C
 -----------
 
 The outline is an L with the long arm along the south edge and the short
-arm along the west edge. In the final layout of r21 its vertices,
+arm along the west edge. In the final layout of r27 its vertices,
 counterclockwise from the outer corner of the elbow, are (0, 0),
 (649.084, 0), (649.084, 185.02), (185.02, 185.02), (185.02, 465.502) and
 (0, 465.502) um, with 171,988 um2 inside. The notch is not part of the
@@ -58,7 +63,7 @@ front of its partition, its header pins on the inner edge of the same arm,
 and its four scan chains in the channel on the elbow side of its
 partition. The long arm's pins are on M5 and the short arm's on M4. The
 windows are given in the following table as the range of pin centres
-along the edge, in um from the die origin, read from the final DEF of r21.
+along the edge, in um from the die origin, read from the final DEF of r27.
 
 ====  ==============  ===================  =================================  ==================
 Pipe  Outer edge      Descriptors (337)    Headers (545), inner edge          Scan pins (8)
@@ -119,8 +124,8 @@ The top crosses a partition on M7 only. The obstructions are cut back to
 the outline, so that the pins on the edges stay reachable. The GDS of each
 partition reaches 0.023 um beyond two opposite edges, the half width of
 its edge rails, which the abstract leaves out. The GDS figures come from
-the GDS check of ``make handoff`` on the top's GDS, which holds the
-partitions' GDS of r15 and r17.
+the GDS check of ``make handoff`` on the top's GDS of r27, which holds
+the partitions' layouts of r15 and r17.
 
 3 Supply and bumps
 ==================
@@ -188,21 +193,21 @@ hold limits of its partition's descriptor inputs and header outputs, as
 the Bremen-NHR top floorplan, section 6, describes. The arrival of the
 rising edge at each pin is given in the following table, as the mean of
 the early and late arrival with the derates, in ps from the ``clk`` port.
-It was read by ``make handoff`` on the final netlist and extraction of r21
+It was read by ``make handoff`` on the final netlist and extraction of r27
 with the partitions' Liberty views (``build/handoff/nhr_top/clock_pins.rpt``).
 
 =====================  ======  ======  =======
 Pin                    slow    fast    typical
 =====================  ======  ======  =======
-``g_south[0].u_part``  294.0   185.3   224.4
-``g_south[1].u_part``  331.2   202.8   249.1
-``g_south[2].u_part``  300.0   192.4   230.5
-``g_south[3].u_part``  302.3   194.8   232.8
-``g_south[4].u_part``  313.6   206.0   244.0
-``g_west[5].u_part``   295.4   196.1   231.4
-``g_west[6].u_part``   285.5   186.7   221.9
-``g_west[7].u_part``   327.6   213.8   254.6
-spread                 45.6    28.5    32.7
+``g_south[0].u_part``  356.4   222.1   270.4
+``g_south[1].u_part``  359.4   221.6   271.4
+``g_south[2].u_part``  356.0   219.7   269.0
+``g_south[3].u_part``  333.3   210.5   254.5
+``g_south[4].u_part``  336.3   213.6   257.4
+``g_west[5].u_part``   379.3   235.6   287.9
+``g_west[6].u_part``   362.0   227.5   276.0
+``g_west[7].u_part``   372.0   236.9   285.8
+spread                 46.0    26.4    33.4
 =====================  ======  ======  =======
 
 4.3 Latency and skew at the registers
@@ -211,27 +216,28 @@ spread                 45.6    28.5    32.7
 Behind its ``clk`` pin each partition has a tree of its own. The latency
 from the port of each level to its registers is given in the following
 table, as the mean and the range over all registers of the clock, in ps.
-The partitions' figures come from their sign-off runs of r21, the top's
-from its sign-off run of r22. Port skew is the largest distance of a
-register on a port path from the mean at the worst corner, which sign-off
-holds to 5% of the clock's period.
+All figures come from the sign-off runs of r27, and the partitions' are
+the same as in r21. Port skew is the largest distance of a register on a
+port path from the mean at the worst corner, which sign-off holds to 5% of
+the clock's period.
 
 ==============  =========  =====================  =====================  =====================  =========
 Level, clock    Registers  slow, mean (range)     fast, mean (range)     typical, mean (range)  Port skew
 ==============  =========  =====================  =====================  =====================  =========
 south, ``clk``  6,019      210.8 (196.3 - 235.7)  132.1 (122.9 - 147.2)  160.4 (149.8 - 179.0)  24.9
 west, ``clk``   6,019      251.4 (243.2 - 264.5)  153.0 (145.5 - 165.6)  188.2 (181.6 - 200.8)  12.8
-top, ``clk``    1,994      557.7 (544.4 - 567.3)  338.6 (333.2 - 355.1)  417.4 (413.1 - 431.9)  12.2
-top, ``tck``    77         347.4 (323.7 - 366.5)  216.6 (202.6 - 232.2)  263.8 (247.1 - 280.5)  17.5
+top, ``clk``    1,994      618.2 (564.3 - 635.7)  377.1 (344.1 - 391.8)  464.6 (425.0 - 480.7)  14.0
+top, ``tck``    77         341.4 (310.6 - 354.5)  214.7 (190.0 - 228.8)  260.7 (233.2 - 274.4)  30.8
 ==============  =========  =====================  =====================  =====================  =========
 
 A partition register sees ``clk`` at the sum of its pin's arrival in
-section 4.2 and its partition's own latency. The mean arrival at the
-registers of a partition thus lies between 505 and 579 ps from the ``clk``
-port at the slow corner, 317 and 367 ps at the fast corner and 385 and
-443 ps at the typical one, around the top's own 558, 339 and 417 ps. These
-are the block's insertion delays for the chip's clock tree. The tree of
-``tck`` stays in the elbow.
+section 4.2 and its partition's own latency. With the pin arrivals and
+the partitions' mean latencies of r27, the mean arrival at the registers
+of a partition lies between 544 and 631 ps from the ``clk`` port at the
+slow corner, 343 and 390 ps at the fast corner and 415 and 476 ps at the
+typical one, and that of the top's own registers is 618, 377 and 465 ps.
+These are the block's insertion delays for the chip's clock tree. The tree
+of ``tck`` stays in the elbow.
 
 5 Port budgets
 ==============
@@ -338,7 +344,7 @@ mbist    0            0              943 ps       memory BIST, started from the 
 Every core register on ``clk`` is a scan flop. Chain 4p+c is chain c of
 pipe p on ``scan_in[4p+c]`` and ``scan_out[4p+c]``, and chains 32 and 33
 belong to the top. The chains are given in the following table, from the
-scan shift simulation of the top of r21 with both partitions' final
+scan shift simulation of the top of r27 with both partitions' final
 netlists, which moved a pattern intact through all 34 chains.
 
 ===================  =====  =====================  =========
@@ -405,10 +411,11 @@ table p faulted in pipe p, p = 0 to   p, 1, 1 in pipe p,    0x9eef37ace3
 6, and table 4 in pipe 7              4, 1, 1 in pipe 7
 ====================================  ====================  ================
 
-Both were read in sign-off's gate-level simulation of r21, on the
-synthesized and final netlists of both partitions inside the top's RTL,
-and both runs passed. In the second, done and fail are set in every pipe
-and the faulted table is named in each.
+Both were read in sign-off's gate-level simulation of r27, on the
+synthesized and final netlists of the top and of both partitions, from
+three random register states and from all ones, and every run passed. In
+the second, done and fail are set in every pipe and the faulted table is
+named in each.
 
 8 Hand-off views
 ================
@@ -421,32 +428,36 @@ views are given in the following table.
 ============================  ===================================================  ==============  ==========================
 File                          Holds                                                Corner          Run
 ============================  ===================================================  ==============  ==========================
-``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r15 south, r17 west
-``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r15 south, r17 west
-``PART.v``                    final netlist, scan chains stitched                  all             r15 south, r17 west
-``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r15 south, r17 west
-``PART_MODE.sdc``             the mode's constraints, flattened                    all             r15 south, r17 west
-``nhr_top.gds``               the top with both partitions merged in               none            r21, merged after r22
-``nhr_top.v``                 final netlist, partitions as instances               all             r21
-``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r21
-``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r21
-``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r21
+``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r27, layouts r15 and r17
+``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r27, layouts r15 and r17
+``PART.v``                    final netlist, scan chains stitched                  all             r27, layouts r15 and r17
+``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r27, layouts r15 and r17
+``PART_MODE.sdc``             the mode's constraints, flattened                    all             r27, layouts r15 and r17
+``nhr_top.gds``               the top with both partitions merged in               none            r27
+``nhr_top.v``                 final netlist, partitions as instances               all             r27
+``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r27
+``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r27
+``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r27
 ============================  ===================================================  ==============  ==========================
 
 PART stands for ``nhr_part_south`` or ``nhr_part_west``, CORNER for
 ``slow``, ``fast`` or ``typical`` and MODE for ``func``, ``shift`` or
-``mbist``. The partitions' layouts of r15 and r17 were signed off again in
-r21. The abstract and the three Liberty files of each partition are
-committed in ``views/`` (``make handoff-views`` copies them there), and
-sign-off's rebuilt check holds the committed views equal to the copies
+``mbist``. Every view was written by ``make handoff`` in run r27. The
+partitions' layouts are those of r15 (south) and r17 (west), which r27
+built again from the sources and signed off again. The abstract and the
+three Liberty files of each partition are committed in ``views/``
+(``make handoff-views`` copies them there), and those of r27 are equal to
+them byte for byte, as the rebuilt check of both partitions' r27 runs
+found. Sign-off's rebuilt check holds the committed views equal to the copies
 that ``make handoff`` takes from the current layout. ``make abstract-PART``
 writes these copies too, so that a whole sign-off run finds them.
 
 The Liberty views hold no port drivers or loads, which the level above
 supplies. The SRAMs are empty cells in every GDS and must be filled with
-the memories' own layouts at chip level. The top's GDS was merged again
-after r22 with the mended GDS merge, and its DRC has not been judged on
-it yet.
+the memories' own layouts at chip level. The top's GDS of r27 comes from
+the mended GDS merge. In the top's whole sign-off run of r27 the DRC deck
+found no marker on it beyond the rule classes that stock blocks break too,
+in the 611 of its 3,055 windows that it ran.
 
 ASAP7 has one set of extraction rules, so one extraction serves the slow,
 fast and typical corners, as in sign-off's own timing. The SPEF files of
@@ -493,19 +504,22 @@ SRAM layout                           empty cells, no layout in the kit
 10 Open items
 =============
 
-The open rows of ``signoff/pending`` are given in the following table. The
-README compares the targets with the measured figures.
+The open rows of ``signoff/pending`` are given in the following table,
+with the figures of r27. The README compares the targets with the
+measured figures.
 
 ===============  =============================================================
 Row              Open
 ===============  =============================================================
-``nhr_top:ir``   drop 3.49% on VDD and 2.97% on VSS against 1.8% at 406 mW
-                 (r22)
-``nhr_top:drc``  54,125 markers of M5.AUX.3 in r22, from via cells of the west
-                 partition merged into the top's cells of the same name. The
-                 merge is mended, and the top's DRC has not been judged again.
+``nhr_top:ir``   sign-off's drop 3.49% on VDD and 2.97% on VSS against 1.8%,
+                 at 404.8 mW. The row is a limit of the tool's partition
+                 current model. The flat analysis of both levels that stands
+                 in reads 1.38% on VDD and 1.57% on VSS at the partitions'
+                 cells and 1.09% and 1.31% at the top's own.
 ``ir_sum``       the sum over both levels at 1.25 times the power, 4.89% on
-                 VDD against 3%
+                 VDD and 4.28% on VSS against 3%. It adds sign-off's top
+                 figure and follows the row ``nhr_top:ir``. The flat
+                 analysis reads 1.72% and 1.96% at 1.25 times the power.
 ===============  =============================================================
 
 Only scan shift is simulated. No capture constraints or ATPG patterns

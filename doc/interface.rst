@@ -257,17 +257,17 @@ the frame untagged.
 
 The tunnel template is given in the following table.
 
-+---------+-------+----------------------------------------------+
-| Bits    | Field | Meaning                                      |
-+=========+=======+==============================================+
-| 31:0    | sip   | outer IPv4 source                            |
-+---------+-------+----------------------------------------------+
-| 47:32   | udp   | UDP destination port                         |
-+---------+-------+----------------------------------------------+
++---------+-------+------------------------------------------------+
+| Bits    | Field | Meaning                                        |
++=========+=======+================================================+
+| 31:0    | sip   | outer IPv4 source                              |
++---------+-------+------------------------------------------------+
+| 47:32   | udp   | UDP destination port                           |
++---------+-------+------------------------------------------------+
 | 111:48  | opt   | Geneve option, 8 bytes, byte 0 in bits 111:104 |
-+---------+-------+----------------------------------------------+
-| 112     | v     | valid                                        |
-+---------+-------+----------------------------------------------+
++---------+-------+------------------------------------------------+
+| 112     | v     | valid                                          |
++---------+-------+------------------------------------------------+
 
 Table 8 has one register per pipe at address 0: bits 15:0 count the valid
 descriptors that arrived on that pipe in a configuration slot (section
@@ -470,7 +470,7 @@ table; all other bits are 0.
 +-----------+---------+-----------------------------------------------------------+
 | Bits      | Field   | Meaning                                                   |
 +===========+=========+===========================================================+
-| 112:0     | data    | entry read (0xC0 only), zero-extended; template valid in |
+| 112:0     | data    | entry read (0xC0 only), zero-extended; template valid in  |
 |           |         | bit 112; counter in bits 15:0                             |
 +-----------+---------+-----------------------------------------------------------+
 | 127:120   | tag     | from the packet                                           |
@@ -527,15 +527,15 @@ is 0 outside the Shift-IR and Shift-DR states, since the port has no output
 enable. The instructions are given in the following
 table. Every other code selects BYPASS.
 
-+--------+--------------+--------+---------------------------------------------+
-| Code   | Instruction  | Length | Data register                               |
-+========+==============+========+=============================================+
-| 0b1111 | BYPASS       | 1      | bypass                                      |
-+--------+--------------+--------+---------------------------------------------+
-| 0b0010 | BIST_CTRL    | 8      | bit p starts BIST in pipe p; read back      |
-+--------+--------------+--------+---------------------------------------------+
++--------+--------------+--------+----------------------------------------------+
+| Code   | Instruction  | Length | Data register                                |
++========+==============+========+==============================================+
+| 0b1111 | BYPASS       | 1      | bypass                                       |
++--------+--------------+--------+----------------------------------------------+
+| 0b0010 | BIST_CTRL    | 8      | bit p starts BIST in pipe p; read back       |
++--------+--------------+--------+----------------------------------------------+
 | 0b0011 | BIST_STATUS  | 40     | bits 5p+4:5p of pipe p: mem[2:0], fail, done |
-+--------+--------------+--------+---------------------------------------------+
++--------+--------------+--------+----------------------------------------------+
 
 Data registers shift from ``tdi`` toward ``tdo`` least significant bit
 first. BIST_CTRL is written at Update-DR and cleared by ``trst_n``.

@@ -41,7 +41,7 @@ cells per partition and 14,000 at the top. The partitions came out about a
 third smaller, while their registers are close to the 5,500 planned, and the
 top needs few gates for its decoder, templates and test access port. The top's
 own logic grew to about 4,170 cells once the test access port's flops with an
-asynchronous reset were allowed (r09), and the top rebuilt in r21 has 4,168
+asynchronous reset were allowed (r09), and the top rebuilt in r27 has 4,168
 cells after synthesis, 2,071 of them registers. The top sits at the elbow of
 the L and holds the configuration decoder, the master copy of the tunnel
 templates, the test access port and the reset and test control.
@@ -102,7 +102,7 @@ by 8 bit ECMP multiply before t+8 needs a carry-save tree with a fast final
 adder. At first synthesis it was the worst path of the partition, 51.6 ps
 short (r01), and placement met it with margin (r02). On the final layouts,
 flat timing across the levels names the hash to the ECMP member address
-inside the west partitions as its worst setup path, at +18.7 ps (r21). The
+inside the west partitions as its worst setup path, at +18.7 ps (r27). The
 latency of 14 cycles is two below the limit of 16.
 
 3 Memories
@@ -172,7 +172,7 @@ The reply path has exactly three register stages. Should flat timing need one
 more stage on either bus, the latency becomes 15 cycles and every later edge
 moves by one. That is still within 16, but it changes the Bremen-NHR interface
 specification and the testbench. Flat timing across the levels passes with
-the three stages in every mode at both corners (r21), so no stage is added.
+the three stages in every mode at both corners (r27), so no stage is added.
 
 4.2 Slot rules
 --------------
@@ -334,14 +334,14 @@ Placed cells and taps       3,270 um2 south, 3,284 um2 west       first placemen
 Partition area at 53%       13,521 um2 south, 13,547 um2 west     (3,896 + 3,270) / 0.53
 South partition core        80.028 x 169.02 um, 13,526 um2        1,482 sites by 626 rows
 West partition core         169.02 x 80.19 um, 13,554 um2         3,130 sites by 297 rows
-Placed utilization          53.6% south, 53.8% west               r12 and r13, checked again in r21
-Routed utilization          55.3% south, 55.6% west               r12 and r13
+Placed utilization          53.6% south, 53.8% west               r12 and r13, checked again in r27
+Routed utilization          55.3% south, 56.4% west               final layouts, utilization check of r27
 Arm depth and elbow         185.02 um                             12 + 169.02 + 4
 Long arm beyond the elbow   464.064 um                            649.084 - 185.02
 Short arm beyond the elbow  280.482 um                            465.502 - 185.02
-Bounding box                649.084 x 465.502 um                  final layout of r21
-Outline area                171,988 um2                           the L polygon, final layout of r21
-Channel width               11.970 to 11.988 um                   final layout, channel check of r21
+Bounding box                649.084 x 465.502 um                  final layout of r27
+Outline area                171,988 um2                           the L polygon, final layout of r27
+Channel width               11.970 to 11.988 um                   final layout, channel check of r27
 ==========================  ====================================  =====================================
 
 The first derivation, from 24,000 estimated cells, gave 84 x 169 um
@@ -462,8 +462,8 @@ each partition has its own tree behind that pin. The bus stages in the strips
 and the partitions' port registers form register-to-register paths across the
 partition boundary, so the top's tree is balanced against each partition's
 insertion delay from its timing view, and skew at the port registers is
-checked at sign-off. The largest port skew on ``clk`` that sign-off read is
-24.9 ps, in the south partition (r21), and 12.2 ps at the top (r22).
+checked at sign-off. The largest port skew on ``clk`` that sign-off read in
+r27 is 24.9 ps, in the south partition, and 14.0 ps at the top.
 ``tck`` stays in the elbow.
 
 9 Power
@@ -506,34 +506,33 @@ stated.
 | Path                                 | Share | At 0.63 V | Measured                                  |
 +======================================+=======+===========+===========================================+
 | bumps to partition supply pins (top) | 1.8%  | 11.3 mV   | 3.49% VDD, 2.97% VSS, sign-off ir check,  |
-|                                      |       |           | r22 and r23, failed, tool row             |
+|                                      |       |           | r27, failed, tool row                     |
 |                                      |       |           |                                           |
-|                                      |       |           | 1.09% VDD, 1.47% VSS at the top's own     |
-|                                      |       |           | cells, flat analysis, r23                 |
+|                                      |       |           | 1.09% VDD, 1.31% VSS at the top's own     |
+|                                      |       |           | cells, flat analysis, r27                 |
 +--------------------------------------+-------+-----------+-------------------------------------------+
-| partition supply pins to cells       | 0.6%  | 3.8 mV    | 0.27% VDD, 0.30% VSS, south, r21          |
+| partition supply pins to cells       | 0.6%  | 3.8 mV    | 0.27% VDD, 0.30% VSS, south, r27          |
 |                                      |       |           |                                           |
-|                                      |       |           | 0.43% VDD, 0.46% VSS, west, r21           |
+|                                      |       |           | 0.43% VDD, 0.46% VSS, west, r27           |
 +--------------------------------------+-------+-----------+-------------------------------------------+
-| sum                                  | 2.4%  | 15.1 mV   | 1.38% VDD, 1.60% VSS at the partitions'   |
-|                                      |       |           | cells, flat analysis, r23                 |
+| sum                                  | 2.4%  | 15.1 mV   | 1.38% VDD, 1.57% VSS at the partitions'   |
+|                                      |       |           | cells, flat analysis, r27                 |
 +--------------------------------------+-------+-----------+-------------------------------------------+
-| sum at 1.25 times the power          | 3.0%  | 18.9 mV   | 1.72% VDD, 2.00% VSS, flat analysis, r23  |
+| sum at 1.25 times the power          | 3.0%  | 18.9 mV   | 1.72% VDD, 1.96% VSS, flat analysis, r27  |
 |                                      |       |           |                                           |
 |                                      |       |           | 4.89% VDD, 4.28% VSS, IR sum script on    |
-|                                      |       |           | the sign-off reports of r22 and r21,      |
-|                                      |       |           | failed, follows the tool row              |
+|                                      |       |           | the sign-off reports of r27, failed,      |
+|                                      |       |           | follows the tool row                      |
 +--------------------------------------+-------+-----------+-------------------------------------------+
 
 The top takes the larger share because its grid carries the whole block's
 current from the bumps, while a partition's grid carries only its own over
-short distances from its M6 pins. The partitions' figures come from their
-whole sign-off runs of r21. The top's sign-off figure comes from its whole
-sign-off run (r22) and from its drop check run alone on the same layout
-(r23), and it misses the top's share. Sign-off's analysis puts a
-partition's current at the midpoint of each of the partition's M6 supply
-pin shapes, while in the partition's own analysis the current of a pin
-enters through the via stacks along its whole length. The row
+short distances from its M6 pins. Every measured figure comes from the whole
+sign-off runs of r27 and the checks run after them. The top's sign-off figure
+misses the top's share, as it did on the layout of r21 (r22, r23). Sign-off's
+analysis puts a partition's current at the midpoint of each of the partition's
+M6 supply pin shapes, while in the partition's own analysis the current of a
+pin enters through the via stacks along its whole length. The row
 ``nhr_top:ir`` in ``signoff/pending`` therefore starts with ``tool:``, as a
 limit of the tool's model.
 
@@ -542,7 +541,7 @@ the cells and supply wiring of the top and of every partition, gives every
 cell the power of its own level's sign-off run and feeds each rail at the
 bump feed points alone. By it the top's own cells stay within the top's
 share, and both levels together stay within the limit at 1.25 times the
-power (r23). The IR sum script adds sign-off's top figure to each
+power (r27). The IR sum script adds sign-off's top figure to each
 partition's own, so its miss follows the tool's model, and its row
 ``ir_sum`` in ``signoff/pending`` follows the row ``nhr_top:ir``. The
 analyses are compared in the Bremen-NHR top floorplan, section 9.3.
@@ -553,12 +552,12 @@ cycle. For the IR analysis each 256-word SRAM counts as 2.0 mW and the
 128 x 64 SRAM as 1.2 mW on top of its Liberty power. That is 13.2 mW per
 partition and 105.6 mW in the block, and every figure that rests on them is
 an estimate. Sign-off puts the south partition at 49.6 mW and the west
-partition at 50.2 mW on this workload (r21), and the block at about 406 mW
-(r22). Every drop figure of this section rests on these powers. At the
-typical corner's 0.70 V, which the drop analyses use, 405.9 mW is 579.8 mA
-on each rail, or 16.1 mA for each VDD bump on average, so M8 and M9 need
-wide straps. The bumps of the short arm's last row carry the most, up to
-29.7 mA on VDD and 30.9 mA on VSS (flat analysis, r23).
+partition at 50.2 mW on this workload, and the block at 404.8 mW (r27).
+Every drop figure of this section rests on these powers. At the typical
+corner's 0.70 V, which the drop analyses use, 404.8 mW is 578.3 mA on each
+rail, or 16.1 mA for each VDD bump on average, so M8 and M9 need wide
+straps. The bumps of the short arm's last row carry the most, up to
+29.6 mA on VDD and 30.7 mA on VSS (flat analysis, r27).
 
 10 Test
 =======
@@ -580,16 +579,17 @@ The chains are given in the following table.
 ===================  ======  ======================  ==========================
 Chains               Count   Flops per chain         Source
 ===================  ======  ======================  ==========================
-each partition       4       1,504 and 1,505         scan shift simulation, r21
-top                  2       993                     scan shift simulation, r21
+each partition       4       1,504 and 1,505         scan shift simulation, r27
+top                  2       993                     scan shift simulation, r27
 ===================  ======  ======================  ==========================
 
 One load of a partition chain takes about 15 us at the 100 MHz shift clock.
-The scan shift simulation moved a pattern intact through all 34 chains of
-the top of r21 with both partitions' final netlists, 50,138 scan flops in
-all (r21). The 77 registers of the top on ``tck``, those of the test access
-port and the BIST done synchronizer, stay out of the chains, and the test
-access port is tested through its own pins.
+The scan shift simulation of r27 moved a pattern intact through all 34 chains
+of the top with both partitions' final netlists, 50,138 scan flops in all, and
+through the four chains of each partition on its own. The 77 registers of the
+top on ``tck``, those of the test access port and the BIST done synchronizer,
+stay out of the chains, and the test access port is tested through its own
+pins.
 
 An IEEE 1149.1 test access port at the elbow starts each partition's memory
 BIST at the core clock and reads back done, fail and the failing memory for
@@ -605,11 +605,10 @@ are in the Bremen-NHR interface specification, section 10.
 On the final netlist, BIST must pass clean memories and flag a faulty one in
 each instance. The testbench's bist_fault run faults one SRAM in each of the
 eight pipes, a different table in each of the first seven. It passes on the
-synthesized and final netlists of both partitions in sign-off's gate-level
-simulation check, as does the run with clean memories (r21), and both pass
-on the top's synthesized and final netlists (r22). Its BIST_STATUS read is
-0x9eef37ace3, which has done and fail set in every pipe and names the
-faulted table in each.
+synthesized and final netlists of both partitions and of the top in sign-off's
+gate-level simulation check, as does the run with clean memories (r27). Its
+BIST_STATUS read is 0x9eef37ace3, which has done and fail set in every pipe
+and names the faulted table in each.
 
 11 Sizing
 =========
@@ -645,14 +644,13 @@ the top. All three options lie below 206,000, and 8 is the nearest, so
 
 The RTL is frozen. The files under ``rtl/`` have not changed since the
 commit that added the reference model and the testbench (df7baab), and every
-run from r05 on was made on this RTL. On the frozen RTL the testbench covers
-100% of lines and 96.1% of branches of the south partition (r14), and the two
-mutant draws there catch 28 of 30 and 16 of 20 mutants (r08). At the top,
-whose RTL holds every module, it covers 99.3% of lines and 90.7% of branches,
-and the two draws catch 29 of 30 and 18 of 20 (r22). After the testbench
-was made to read every template twice, a run of the bench, coverage and
-mutant checks at the top left one survivor in each draw (recorded with
-r22).
+run from r05 on was made on this RTL. In the sign-off runs of r27 the
+testbench covers 100% of lines and 99.2% of branches of each partition, and
+the two mutant draws catch 30 of 30 and 16 of 20 mutants in the south
+partition and 30 of 30 and 15 of 20 in the west one. At the top, whose RTL
+holds every module, it covers 99.3% of lines and 92.5% of branches, and the
+two draws catch 30 of 30 and 19 of 20. The one survivor there is a control
+mutant in ``rtl/nhr_cfg_slave.sv``, line 161.
 
 A later change to the RTL gets the same design review as the architecture
 had and is then made as an ECO. The frozen RTL and scripts stay as they are, so that make still rebuilds the frozen
@@ -670,33 +668,41 @@ in the sections above, and the measured values come from the runs named.
 ===========================  =================================  ========================  ==============================================
 Target                       Limit                              Design value              Measured
 ===========================  =================================  ========================  ==============================================
-Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +29.9 ps, west +14.6 ps (r21),
-                                                                                          top +7.4 ps (r22), flat +18.7 ps (r21)
-Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +3.6 ps, west +9.6 ps (r21),
-                                                                                          top +5.5 ps (r22), flat +5.5 ps (r21)
-Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r22)
-Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r22)
-Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  1.72% VDD, 2.00% VSS at 1.25 x, flat (r23),
+Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +29.9 ps, west +14.6 ps, top +5.0 ps,
+                                                                                          flat +18.7 ps (r27)
+Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +3.6 ps, west +9.6 ps, top +5.6 ps,
+                                                                                          flat +2.8 ps (r27)
+Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r27)
+Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r27)
+Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  1.72% VDD, 1.96% VSS at 1.25 x, flat (r27),
                                                                                           sign-off's top 3.49% VDD, 2.97% VSS failed
-                                                                                          as a tool row (r22, r23), section 9
-SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level (r20), check passed in r21
-Partition utilization        53% at RTL freeze                  53% placed                53.6% south, 53.8% west (r12, r13),
-                                                                                          check passed again in r21
-Channels between partitions  at most 12 um                      12 um                     widest 11.988 um (r21)
+                                                                                          as a tool row (r27), section 9
+SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level, check passed (r27)
+Partition utilization        53% at RTL freeze                  53% placed                53.6% south, 53.8% west placed,
+                                                                                          check passed (r27)
+Channels between partitions  at most 12 um                      12 um                     widest 11.988 um, check passed (r27)
 Input delay at the top       470 ps                             445 ps left inside        not measured on its own
 Output delay at the top      377 ps                             538 ps left inside        not measured on its own
 ===========================  =================================  ========================  ==============================================
 
-Both partitions ended a whole sign-off run with SIGNOFF PASS in r21, on the
-layouts of r15 (south) and r17 (west), and their figures come from those
-runs. The top's figures come from its layout of r21 (commit a5e7324) and its
-whole sign-off run (r22), which passed timing in every mode at both corners
-and failed the static drop and DRC checks, so the block is not signed off.
-The drop check is a tool row, and the flat analysis of section 9 stands in
-for it. DRC found 54,125 markers of the rule M5.AUX.3 and one of V5.M5.EN.1
-in r22. The M5.AUX.3 markers came from the GDS merge, which has been mended
-since, and the top's DRC on the new GDS is being judged. Flat timing across the levels was run on the final netlists
-and extraction of all three levels (r21). The testbench reports the rate as
-lookups per pipe per cycle from the sustained workload and the latency from
-every run, and sign-off's gate-level simulation check read both on the
-top's final netlist (r22).
+Both partitions ended a whole sign-off run with SIGNOFF PASS in r27, on the
+layouts of r15 (south) and r17 (west) built again from an empty build folder
+at commit cd0d9a5, and their figures come from those runs. The top's figures
+come from its layout of r26, built again in r27, and from its whole sign-off
+run of r27. That run passed 27 checks, timing in every mode at every corner
+among them, and ended with SIGNOFF FAIL, so the block is not signed off. The
+drop check stays open on its tool row, and the flat analysis of section 9
+stands in for it. The DRC check found no marker beyond the rule classes that
+stock blocks break too, in the 611 of 3,055 windows that the deck ran, and
+failed only because the pending row ``nhr_top:drc`` had nothing left under
+it. That row has been removed since. It had carried the markers of earlier
+runs: 54,125 of the rule M5.AUX.3 and one of V5.M5.EN.1 in r22, and the one
+of V5.M5.EN.1 again in r24. The M5.AUX.3 markers came from the GDS merge and
+the V5.M5.EN.1 marker from a 24 nm M5 sliver of the top's grid, and both
+have been mended (the sliver in r26). Flat timing across the levels was run
+on the final netlists and extraction of all three levels (r27). The
+testbench reports the rate as lookups per pipe per cycle from the sustained
+workload and the latency from every run. Sign-off's gate-level simulation
+check read both on the top's final netlist, and ``make final-sim-nhr_top``
+read them again with the final netlists of all three levels together
+(r27).

@@ -11,13 +11,13 @@ The full-size RTL of commit 347a2a5 was synthesized at the slow corner with
 a 943 ps clock, every register kept with its name. The counts are given in
 the following table.
 
-=================  ======  =========  ==========================
-Level              Cells   Registers  Area (um2)
-=================  ======  =========  ==========================
-``nhr_part_south`` 15,421  6,019      6,444 (2,548 cells, 3,896 SRAM)
-``nhr_part_west``  15,421  6,019      6,444
-``nhr_top`` own    3,119   1,952      696
-=================  ======  =========  ==========================
+==================  ======  =========  ================================
+Level               Cells   Registers  Area (um2)
+==================  ======  =========  ================================
+``nhr_part_south``  15,421  6,019      6,444 (2,548 cells, 3,896 SRAM)
+``nhr_part_west``   15,421  6,019      6,444
+``nhr_top`` own     3,119   1,952      696
+==================  ======  =========  ================================
 
 The block then holds about 8 x 15,421 + 3,119 = 126,500 cells at 8 pipes,
 111,100 at 7 and 95,600 at 6. All three lie below the planned 206,000, and 8

@@ -48,4 +48,7 @@ r24  nhr_part_west  a704499  sign-off, whole   +14.6     0        +9.6      0   
 r24  nhr_top        a704499  sign-off, whole   +7.4      0        +5.5      1 track   1      171,988, sign-off OPEN
 r25  all levels     a5e7324  final netlist sim --        --       --        --        --     171,988, bench PASS
 r26  nhr_top        511657c  change stage      +3.9      0        +5.7      0         0      171,988, 36.8%, not signed off
+r27  nhr_part_south cd0d9a5  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r27  nhr_part_west  cd0d9a5  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
+r27  nhr_top        cd0d9a5  sign-off, whole   +5.0      0        +5.6      0         0      171,988, sign-off FAIL
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

@@ -400,6 +400,17 @@ next hop's ep, the group by the endpoint's grp, the member as above, the
 rewrite by the member's rw and the template by the endpoint's tpl. Every
 table is read for every descriptor, whatever the valid bits say.
 
+7.4 SRAM enables
+----------------
+
+A pipe enables each SRAM only at the edges at which it uses it. The chip
+enable of a table is 1 at that table's address edge (section 5) of a slot
+whose descriptor the pipe accepted, and of the slot of every issued
+command, in which every pipe reads every table and writes the one that the
+command names. It is also 1 throughout the clear pass (section 9.1) and
+the BIST run (section 10.2). At every other edge it is 0, so a pipe with
+no traffic, no command, no clear pass and no BIST enables no SRAM.
+
 8 Configuration
 ===============
 
@@ -649,3 +660,9 @@ register.
 
 The command bus is 131 wires: the template's 112 bits and its valid bit,
 so that one packet writes a whole template, and 18 bits of control.
+
+``cfg_rsp_valid`` is 1 after edge t+10 when the command sampled at edge
+t+3 is a read of table 0 to 6 or 8 that names this pipe, and 0 after
+every other edge. Template reads are answered at the top, so they give no
+response here. ``cfg_rsp_data`` is 0 whenever ``cfg_rsp_valid`` is 0,
+because the top gathers the pipes' responses with an OR.

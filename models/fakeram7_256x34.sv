@@ -77,6 +77,34 @@ module fakeram7_256x34 (
   end
 
   // ---------------------------------------------------------------------------
+  // Usage check
+  // ---------------------------------------------------------------------------
+
+  // +sram_quiet=FROM:TO names rising edges of clk, counted from 1 at time
+  // zero, at which the memory must not be enabled. The check sits here
+  // because a bench cannot see the macro pins, in RTL or in a netlist.
+  int unsigned clock_edge;
+  int unsigned quiet_from;
+  int unsigned quiet_to;
+  bit          quiet_check;
+
+  initial begin
+    string window;
+    clock_edge  = 0;
+    quiet_from  = 0;
+    quiet_to    = 0;
+    quiet_check = 1'b0;
+    if ($value$plusargs("sram_quiet=%s", window))
+      quiet_check = $sscanf(window, "%d:%d", quiet_from, quiet_to) == 2;
+  end
+
+  always @(posedge clk) begin
+    clock_edge = clock_edge + 1;
+    if (quiet_check && ce_in && clock_edge >= quiet_from && clock_edge <= quiet_to)
+      $error("%m: chip enable at clock edge %0d, inside +sram_quiet", clock_edge);
+  end
+
+  // ---------------------------------------------------------------------------
   // Array
   // ---------------------------------------------------------------------------
 

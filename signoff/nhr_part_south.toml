@@ -85,6 +85,19 @@ name  = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
 # ==========================================================================
+# Partition bench
+# ==========================================================================
+
+# The top-level bench cannot see this partition's configuration response or
+# its SRAM enables, so this bench drives the partition alone as pipe 3.
+# The idle run reads its quiet window from +sram_quiet, and the SRAM models
+# report any chip enable inside it.
+[[extra_bench]]
+top      = "nhr_part_south_tb"
+files    = ["tb/nhr_part_bench.sv", "tb/nhr_part_south_tb.sv"]
+plusargs = ["+test=response", "+test=idle +sram_quiet=600:900"]
+
+# ==========================================================================
 # Scan
 # ==========================================================================
 

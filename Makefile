@@ -35,9 +35,9 @@ ci-flow:
 # simulation. Every level runs even where one before it failed; the target
 # fails at the end if any did. SIGNOFF_TOP names the targets that build,
 # sign off and check the top level, after the partitions whose views,
-# netlists and sign-off reports it reads.
+# netlists and sign-off reports it reads, and the four-state reset check.
 PARTITIONS     := nhr_part_south nhr_part_west
-SIGNOFF_TOP    ?= final-nhr_top signoff-nhr_top scan-sim-nhr_top channels-nhr_top \
+SIGNOFF_TOP    ?= xcheck final-nhr_top signoff-nhr_top scan-sim-nhr_top channels-nhr_top \
                   slvt-nhr_top utilization-nhr_top ir-sum-nhr_top flat-ir-nhr_top \
                   flat-timing-nhr_top final-sim-nhr_top
 

@@ -68,8 +68,15 @@ nhr_part_west     30/30, 15/20         30/30, 18/20         95, 97
 
 The command counts an extra bench only outside the release bars, so a
 release run of a partition still scores the top-level bench alone. Both
-benches together cover 100% of each partition's lines and 99.2% of its
-branches, as the top-level bench did alone.
+partitions' release runs (``--release``) on the same build at commit
+f1f6356 passed, with the top-level bench's survivors 97 and 107 to 109
+in the south partition and 95, 97 and 107 to 109 in the west one::
+
+   SIGNOFF PASS nhr_part_south: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS nhr_part_west: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Both benches together cover 100% of each partition's lines and 99.2% of
+its branches, as the top-level bench did alone.
 
 The survivors are these, and no port or stated behaviour shows them:
 

@@ -59,4 +59,6 @@ r30  nhr_top        32407a9  sign-off, whole   +5.0      0        +5.6      0   
 r31  nhr_part_south ca7607c  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
 r31  nhr_part_west  ca7607c  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
 r31  nhr_top        ca7607c  function checks   --        --       --        --        --     171,988, 6 passed
+r31  nhr_part_south f1f6356  sign-off, release +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r31  nhr_part_west  f1f6356  sign-off, release +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

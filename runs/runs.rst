@@ -52,7 +52,7 @@ r27  nhr_part_south cd0d9a5  sign-off, whole   +29.9     0        +3.6      0   
 r27  nhr_part_west  cd0d9a5  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
 r27  nhr_top        cd0d9a5  sign-off, whole   +5.0      0        +5.6      0         0      171,988, sign-off FAIL
 r28  nhr_top        8063687  sign-off, release +5.0      0        +5.6      0         0      171,988, FAIL on tool row
-r29  nhr_top        ac77920  drop check alone --        --       --        --        --     171,988, tool row again
+r29  nhr_top        ac77920  drop check alone  --        --       --        --        --     171,988, tool row again
 r30  nhr_part_south 32407a9  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
 r30  nhr_part_west  32407a9  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
 r30  nhr_top        32407a9  sign-off, whole   +5.0      0        +5.6      0         0      171,988, SIGNOFF OPEN

@@ -282,7 +282,7 @@ VIEW_TCL       := flow/common/views.tcl flow/common/checks.tcl $(SDC_VIEWS)
 .PHONY: abstract
 
 abstract: $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib \
-          $(VIEWS)/$(DESIGN)_typical.lib
+          $(VIEWS)/$(DESIGN)_typical.lib $(VIEWS)/corner_order.log
 
 # Each corner runs in a session of its own: $(call view_run,CORNER).
 define view_run
@@ -299,6 +299,14 @@ $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN).lef &: $(BUILD)/$(VIEW_STAGE).odb
 
 $(VIEWS)/$(DESIGN)_%.lib: $(BUILD)/$(VIEW_STAGE).odb $(VIEW_TCL)
 	$(call view_run,$*)
+
+# A fast view with the slow corner's clock-to-output times would hide hold
+# misses at the top, so every arc must keep the corners' order.
+$(VIEWS)/corner_order.log: $(VIEWS)/$(DESIGN)_fast.lib $(VIEWS)/$(DESIGN)_typical.lib \
+                           $(VIEWS)/$(DESIGN)_slow.lib scripts/check_views.py
+	python3 scripts/check_views.py $(wordlist 1,3,$^) > $@.new || { cat $@.new; rm $@.new; exit 1; }
+	cat $@.new
+	mv $@.new $@
 
 # --------------------------------------------------------------------------
 # Equivalence

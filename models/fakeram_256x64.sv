@@ -83,25 +83,47 @@ module fakeram_256x64 (
   // +sram_quiet=FROM:TO names rising edges of clk, counted from 1 at time
   // zero, at which the memory must not be enabled. The check sits here
   // because a bench cannot see the macro pins, in RTL or in a netlist.
+  // +sram_count=FROM:TO:N asks for exactly N enabled edges from FROM to TO,
+  // judged at edge TO + 1.
   int unsigned clock_edge;
   int unsigned quiet_from;
   int unsigned quiet_to;
   bit          quiet_check;
+  int unsigned count_from;
+  int unsigned count_to;
+  int unsigned count_expected;
+  int unsigned count_seen;
+  bit          count_check;
 
   initial begin
     string window;
-    clock_edge  = 0;
-    quiet_from  = 0;
-    quiet_to    = 0;
-    quiet_check = 1'b0;
+    clock_edge     = 0;
+    quiet_from     = 0;
+    quiet_to       = 0;
+    quiet_check    = 1'b0;
+    count_from     = 0;
+    count_to       = 0;
+    count_expected = 0;
+    count_seen     = 0;
+    count_check    = 1'b0;
     if ($value$plusargs("sram_quiet=%s", window))
       quiet_check = $sscanf(window, "%d:%d", quiet_from, quiet_to) == 2;
+    if ($value$plusargs("sram_count=%s", window)) begin
+      count_check = $sscanf(window, "%d:%d:%d", count_from, count_to, count_expected) == 3;
+      if (!count_check)
+        $error("%m: +sram_count=%s is not FROM:TO:N", window);
+    end
   end
 
   always @(posedge clk) begin
     clock_edge = clock_edge + 1;
     if (quiet_check && ce_in && clock_edge >= quiet_from && clock_edge <= quiet_to)
       $error("%m: chip enable at clock edge %0d, inside +sram_quiet", clock_edge);
+    if (count_check && ce_in && clock_edge >= count_from && clock_edge <= count_to)
+      count_seen = count_seen + 1;
+    if (count_check && clock_edge == count_to + 1 && count_seen != count_expected)
+      $error("%m: %0d chip enables from clock edge %0d to %0d, expected %0d", count_seen,
+             count_from, count_to, count_expected);
   end
 
   // ---------------------------------------------------------------------------

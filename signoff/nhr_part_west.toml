@@ -91,11 +91,12 @@ model = ["models/fakeram7_128x64.sv"]
 # The top-level bench cannot see this partition's configuration response or
 # its SRAM enables, so this bench drives the partition alone as pipe 6.
 # The idle run reads its quiet window from +sram_quiet, and the SRAM models
-# report any chip enable inside it.
+# report any chip enable inside it. The count run places exactly N slots in
+# the window of +sram_count, and each SRAM model must count N enables there.
 [[extra_bench]]
 top      = "nhr_part_west_tb"
 files    = ["tb/nhr_part_bench.sv", "tb/nhr_part_west_tb.sv"]
-plusargs = ["+test=response", "+test=idle +sram_quiet=600:900"]
+plusargs = ["+test=response", "+test=idle +sram_quiet=600:900", "+test=count +sram_count=600:900:120"]
 
 # ==========================================================================
 # Scan

@@ -393,6 +393,72 @@ module nhr_part_bench (
     command(1'b0, TABLE_COUNTER, pipe_id, 1'b0, 0, 1'b0);
   endtask
 
+  // +sram_count=FROM:TO:N asks every SRAM for exactly N enabled edges from
+  // FROM to TO, which the memory models count. Exactly N slots, lookups and
+  // commands with or without a lookup in their slot, have all their address
+  // edges (4 to 9 of the slot) in that window, and no other slot has any.
+  task automatic test_count();
+    string  window;
+    int     count_from;
+    int     count_to;
+    int     slots;
+    int     placed;
+    longint first_slot;
+    longint last_slot;
+    bit     slot_used [longint];
+
+    if (!$value$plusargs("sram_count=%s", window) ||
+        $sscanf(window, "%d:%d:%d", count_from, count_to, slots) != 3) begin
+      errors++;
+      $display("count needs +sram_count=FROM:TO:N");
+      return;
+    end
+    first_slot = count_from - 4;
+    last_slot  = count_to - 9;
+    if (first_slot - QUIET_MARGIN < TRAFFIC_START + QUIET_TRAFFIC || count_to - count_from > QUIET_LIMIT ||
+        slots < 1 || slots > last_slot - first_slot + 1) begin
+      errors++;
+      $display("+sram_count=%0d:%0d:%0d does not fit: FROM must be %0d or more, N 1 to TO - FROM - 4",
+               count_from, count_to, slots, TRAFFIC_START + QUIET_TRAFFIC + QUIET_MARGIN + 4);
+      return;
+    end
+    $display("INFO %0d SRAM uses from edge %0d to %0d", slots, count_from, count_to);
+
+    random_traffic(first_slot - QUIET_MARGIN, 50, 40);
+    while (coming_edge < first_slot - 1)
+      next_edge();
+
+    // A lookup is forced on every edge once the edges left are needed
+    placed = 0;
+    while (placed < slots) begin
+      next_edge();
+      if (coming_edge > last_slot) begin
+        errors++;
+        $display("bench schedule: %0d of %0d slots placed by edge %0d", placed, slots, last_slot);
+        break;
+      end
+      if (last_slot - coming_edge + 1 <= slots - placed || pick(0, 99) < 40) begin
+        put_lookup(1'b1);
+        slot_used[coming_edge] = 1'b1;
+        placed++;
+      end
+      if (placed < slots && coming_edge - COMMAND_EDGE >= first_slot &&
+          coming_edge - last_command >= COMMAND_SPACING && pick(0, 99) < 30) begin
+        random_command();
+        if (!slot_used.exists(coming_edge - COMMAND_EDGE)) begin
+          slot_used[coming_edge - COMMAND_EDGE] = 1'b1;
+          placed++;
+        end
+      end
+    end
+
+    // The next slot's first address edge lies past TO
+    while (coming_edge < count_to - 1)
+      next_edge();
+    random_traffic(count_to + 120, 50, 40);
+    command(1'b0, TABLE_COUNTER, pipe_id, 1'b0, 0, 1'b0);
+  endtask
+
   // ===========================================================================
   // Run
   // ===========================================================================
@@ -434,6 +500,7 @@ module nhr_part_bench (
     case (test_name)
       "response": test_response();
       "idle":     test_idle();
+      "count":    test_count();
       default: begin
         errors++;
         $display("unknown test %s", test_name);

@@ -61,4 +61,7 @@ r31  nhr_part_west  ca7607c  sign-off, whole   +14.6     0        +9.6      0   
 r31  nhr_top        ca7607c  function checks   --        --       --        --        --     171,988, 6 passed
 r31  nhr_part_south f1f6356  sign-off, release +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
 r31  nhr_part_west  f1f6356  sign-off, release +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
+r32  nhr_part_south 29b32cf  views and bench   --        --       --        --        --     13,526, views in order
+r32  nhr_part_west  29b32cf  views and bench   --        --       --        --        --     13,554, views in order
+r32  nhr_top        f1f6356  drop check alone  --        --       --        --        --     171,988, tool row again
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

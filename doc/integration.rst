@@ -452,6 +452,15 @@ found. Sign-off's rebuilt check holds the committed views equal to the copies
 that ``make handoff`` takes from the current layout. ``make abstract-PART``
 writes these copies too, so that a whole sign-off run finds them.
 
+Each corner's Liberty view is written in a session that holds that
+corner's libraries alone, because a fast view written with the slow
+libraries loaded takes the slow clock-to-output times and hides hold
+misses at the top. ``make abstract-PART`` fails unless every one of the
+1,616 clock-to-output arcs is faster at the fast corner than at the
+typical one, and faster there than at the slow one
+(``scripts/check_views.py``). On the south partition the arcs span 176.9
+to 291.5 ps fast and 304.3 to 503.6 ps slow (r32).
+
 The Liberty views hold no port drivers or loads, which the level above
 supplies. The SRAMs are empty cells in every GDS and must be filled with
 the memories' own layouts at chip level. The top's GDS of r27 comes from

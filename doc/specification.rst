@@ -644,18 +644,22 @@ the top. All three options lie below 206,000, and 8 is the nearest, so
 
 The RTL is frozen. The files under ``rtl/`` have not changed since the
 commit that added the reference model and the testbench (df7baab), and every
-run from r05 on was made on this RTL. In the sign-off runs of r30 the
+run from r05 on was made on this RTL. In the sign-off runs of r30 and r33 the
 top-level testbench covers 100% of lines and 99.2% of branches of each
 partition, and the two mutant draws catch 30 of 30 and 16 of 20 mutants in
 the south partition and 30 of 30 and 15 of 20 in the west one. Each
 partition also has a bench of its own, which checks its configuration
 response in every cycle and, through the SRAM models, that an idle pipe
-enables no SRAM (Bremen-NHR interface specification, sections 7.4 and 11).
-With it the draws catch 30 of 30 and 19 of 20 in the south partition and
-30 of 30 and 18 of 20 in the west one (r31). Sign-off counts such an extra
+enables no SRAM and that each SRAM is enabled exactly once for each slot
+with a lookup or a command (Bremen-NHR interface specification, sections
+7.4 and 11). With it the draws catch 30 of 30 and 19 of 20 in the south
+partition and 30 of 30 and 18 of 20 in the west one (r31, and again in
+r33 with the count run added). The count run alone catches an RTL copy
+that enables every SRAM whenever any table is selected for a command,
+which the top-level testbench passes (r32). Sign-off counts such an extra
 bench only outside the release bars. At the top, whose RTL holds every
 module, the testbench covers 99.3% of lines and 92.5% of branches, and the
-two draws catch 30 of 30 and 19 of 20 (r30). The control mutants left are
+two draws catch 30 of 30 and 19 of 20 (r30, r33). The control mutants left are
 97 in both partitions and 108 at the top, which only add a capture of the
 configuration read register while tables 6 to 8 are read, and 95 in the
 west partition, which holds ``pipe_zero`` at 0 as the top ties it there.
@@ -678,27 +682,27 @@ in the sections above, and the measured values come from the runs named.
 Target                       Limit                              Design value              Measured
 ===========================  =================================  ========================  ==============================================
 Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +29.9 ps, west +14.6 ps, top +5.0 ps,
-                                                                                          flat +18.7 ps (r27, r30)
+                                                                                          flat +18.7 ps (r27, r30, r33)
 Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +3.6 ps, west +9.6 ps, top +5.6 ps,
-                                                                                          flat +2.8 ps (r27, r30)
-Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r27, r30)
-Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r27, r30)
-Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  1.72% VDD, 1.96% VSS at 1.25 x, flat (r30),
+                                                                                          flat +2.8 ps (r27, r30, r33)
+Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r27, r30, r33)
+Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r27, r30, r33)
+Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  1.72% VDD, 1.96% VSS at 1.25 x, flat (r33),
                                                                                           sign-off's top 3.49% VDD, 2.97% VSS open
-                                                                                          as a tool row (r30), section 9
-SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level, check passed (r30)
+                                                                                          as a tool row (r33), section 9
+SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level, check passed (r33)
 Partition utilization        53% at RTL freeze                  53% placed                53.6% south, 53.8% west placed,
-                                                                                          check passed (r30)
-Channels between partitions  at most 12 um                      12 um                     widest 11.988 um, check passed (r30)
+                                                                                          check passed (r33)
+Channels between partitions  at most 12 um                      12 um                     widest 11.988 um, check passed (r33)
 Input delay at the top       470 ps                             445 ps left inside        not measured on its own
 Output delay at the top      377 ps                             538 ps left inside        not measured on its own
 ===========================  =================================  ========================  ==============================================
 
 Both partitions ended a whole sign-off run with SIGNOFF PASS in r27 and
-again in r30, each time built from an empty build folder, on the layouts of
+again in r30 and r33, each time built from an empty build folder, on the layouts of
 r15 (south) and r17 (west). The top's figures come from its layout of r26,
-built again in r27 and r30, byte for byte the same each time. Its whole
-sign-off run of r30 passed 28 checks, DRC, LVS and timing in every mode at
+built again in r27, r30 and r33, byte for byte the same each time. Its whole
+sign-off run of r33 passed 28 checks, DRC, LVS and timing in every mode at
 every corner among them, and ended with SIGNOFF OPEN on the drop check
 alone, so the block is not signed off. The drop check stays open on its
 tool row, and the flat analysis of section 9 stands in for it. The DRC
@@ -708,8 +712,8 @@ in the 611 of 3,055 windows that the deck ran. The markers of earlier runs
 V5.M5.EN.1 again in r24) came from the GDS merge and from a 24 nm M5 sliver
 of the top's grid, and both were mended (the sliver in r26). Flat timing
 across the levels was run on the final netlists and extraction of all three
-levels (r27, r30). The testbench reports the rate as lookups per pipe per
+levels (r27, r30, r33). The testbench reports the rate as lookups per pipe per
 cycle from the sustained workload and the latency from every run.
 Sign-off's gate-level simulation check read both on the top's final
 netlist, and ``make final-sim-nhr_top`` read them again with the final
-netlists of all three levels together (r27, r30).
+netlists of all three levels together (r27, r30, r33).

@@ -64,4 +64,9 @@ r31  nhr_part_west  f1f6356  sign-off, release +14.6     0        +9.6      0   
 r32  nhr_part_south 29b32cf  views and bench   --        --       --        --        --     13,526, views in order
 r32  nhr_part_west  29b32cf  views and bench   --        --       --        --        --     13,554, views in order
 r32  nhr_top        f1f6356  drop check alone  --        --       --        --        --     171,988, tool row again
+r33  nhr_part_south 29b32cf  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r33  nhr_part_west  29b32cf  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
+r33  nhr_top        29b32cf  sign-off, whole   +5.0      0        +5.6      0         0      171,988, SIGNOFF OPEN
+r33  nhr_part_south 29b32cf  sign-off, release +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r33  nhr_part_west  29b32cf  sign-off, release +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

@@ -428,26 +428,28 @@ views are given in the following table.
 ============================  ===================================================  ==============  ==========================
 File                          Holds                                                Corner          Run
 ============================  ===================================================  ==============  ==========================
-``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r27, layouts r15 and r17
-``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r27, layouts r15 and r17
-``PART.v``                    final netlist, scan chains stitched                  all             r27, layouts r15 and r17
-``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r27, layouts r15 and r17
-``PART_MODE.sdc``             the mode's constraints, flattened                    all             r27, layouts r15 and r17
-``nhr_top.gds``               the top with both partitions merged in               none            r27
-``nhr_top.v``                 final netlist, partitions as instances               all             r27
-``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r27
-``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r27
-``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r27
+``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r33, layouts r15 and r17
+``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r33, layouts r15 and r17
+``PART.v``                    final netlist, scan chains stitched                  all             r33, layouts r15 and r17
+``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r33, layouts r15 and r17
+``PART_MODE.sdc``             the mode's constraints, flattened                    all             r33, layouts r15 and r17
+``nhr_top.gds``               the top with both partitions merged in               none            r27, r33
+``nhr_top.v``                 final netlist, partitions as instances               all             r27, r33
+``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r27, r33
+``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r27, r33
+``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r27, r33
 ============================  ===================================================  ==============  ==========================
 
 PART stands for ``nhr_part_south`` or ``nhr_part_west``, CORNER for
 ``slow``, ``fast`` or ``typical`` and MODE for ``func``, ``shift`` or
-``mbist``. Every view was written by ``make handoff`` in run r27. The
-partitions' layouts are those of r15 (south) and r17 (west), which r27
-built again from the sources and signed off again. The abstract and the
+``mbist``. Every view was written by ``make handoff`` in run r27, and
+again on the build of run r33 at commit 29b32cf (1 minute 23 seconds,
+every SDC and GDS check passed). The partitions' layouts are those of r15
+(south) and r17 (west), which r27, r30 and r33 built again from the
+sources and signed off again. The abstract and the
 three Liberty files of each partition are committed in ``views/``
-(``make handoff-views`` copies them there), and those of r27 are equal to
-them byte for byte, as the rebuilt check of both partitions' r27 runs
+(``make handoff-views`` copies them there), and those of r27 and r33 are
+equal to them byte for byte, as the rebuilt check of both partitions' runs
 found. Sign-off's rebuilt check holds the committed views equal to the copies
 that ``make handoff`` takes from the current layout. ``make abstract-PART``
 writes these copies too, so that a whole sign-off run finds them.

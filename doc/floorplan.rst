@@ -299,13 +299,11 @@ of them at the pad's centre row and 5.33 um above and below it. For a bump
 centred at x = c the feed points stand at c - 6.25, c - 1.25 and
 c + 3.75 um on VDD, and at c - 3.75, c + 1.25 and c + 6.25 um on VSS.
 
-In the grid as built, the M9 straps are centred 0.75 um west of these
-points (section 8.2), because pdngen takes a strap's offset as its centre
-line and the grid script passes it the strap's edge. Every feed point
-therefore lies on the east edge of its strap. The floorplan step's check
-counts a point on the edge as on the strap, sign-off's analysis took the
-points as they are (r22 to r24 and r27), and the flat analysis places its
-sources on the strap centre lines.
+Each feed point lies on the centre line of its strap. The floorplan step
+fails when one does not, and it did fail on the grid of r33 and before,
+whose M9 straps stood 0.75 um west of these points because the grid
+script passed pdngen a strap's edge where it takes the centre line
+(run r34).
 
 The workload's 404.8 mW (run r27) is 578.3 mA on each rail at 0.70 V, or
 16.1 mA for each bump on average. The current of single bumps was summed
@@ -340,7 +338,8 @@ feeds the 40 um beyond it (section 9.5).
 
 The straps of both levels are given in the following table. The VDD and
 VSS columns give the centre line of the first strap of each rail from the
-level's own origin, read from the routed DEFs of run r27. The partition
+level's own origin, read from the routed DEFs of run r27, and for the
+top's M8 and M9 from that of run r34. The partition
 grid starts each pair with VSS and the top's grid with VDD.
 
 +-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
@@ -364,9 +363,9 @@ grid starts each pair with VSS and the top's grid with VDD.
 | top       | M7     | vertical   | 0.544 | 5.4   | 1.000 | 3.700 | everywhere, across the      |
 |           |        |            |       |       |       |       | partitions' M6 pins         |
 +-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
-| top       | M8     | horizontal | 1.5   | 5     | 3.000 | 5.500 | everywhere                  |
+| top       | M8     | horizontal | 1.5   | 5     | 3.750 | 6.250 | everywhere                  |
 +-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
-| top       | M9     | vertical   | 1.5   | 5     | 3.000 | 5.500 | everywhere, fed under the   |
+| top       | M9     | vertical   | 1.5   | 5     | 3.750 | 6.250 | everywhere, fed under the   |
 |           |        |            |       |       |       |       | bump pads                   |
 +-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
 
@@ -449,7 +448,8 @@ The bump plan script reads the die outline from the floorplan and writes
 the bump list (``bumps.csv``), the list for the grid (``bumps.tcl``) and
 the feed points in the form of sign-off's ``[power]`` sources
 (``bumps.toml``). The floorplan step runs the script before the grid, and
-fails if a feed point lies on no M9 strap of its rail. ``make
+fails if a feed point lies off the centre line of every M9 strap of its
+rail. ``make
 bumps-nhr_top`` copies the feed points to the sign-off configuration.
 
 9 Static drop

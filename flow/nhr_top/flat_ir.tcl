@@ -63,8 +63,7 @@ set source_file $out/$net_name.vsrc
 set handle [open $source_file w]
 foreach point [dict get $feed_points $net_name] {
     lassign $point layer x y
-    puts $handle [format "%.4f, %.4f, %.4f, %.2f" [expr {$x - $bump_strap_width / 2.0}] $y \
-        $bump_strap_width $level]
+    puts $handle [format "%.4f, %.4f, %.4f, %.2f" $x $y $bump_strap_width $level]
 }
 close $handle
 

@@ -21,7 +21,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M8 and M9 straps of each rail repeat at the strap pitch, VDD a quarter of
 # it before the bump centres and VSS a quarter after, so that every pad
-# covers straps of its own rail.
+# covers straps of its own rail. pdngen places a strap's centre line at its
+# offset.
 source $::env(RESULTS_DIR)/bumps.tcl
 set strap_pitch $bump_strap_pitch
 set strap_width $bump_strap_width
@@ -50,9 +51,9 @@ add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.000
 add_pdn_stripe -grid core -layer M8 -width $strap_width -spacing $top_spacing \
-    -pitch $strap_pitch -offset [expr {$vdd_y - $strap_width / 2.0}]
+    -pitch $strap_pitch -offset $vdd_y
 add_pdn_stripe -grid core -layer M9 -width $strap_width -spacing $top_spacing \
-    -pitch $strap_pitch -offset [expr {$vdd_x - $strap_width / 2.0}]
+    -pitch $strap_pitch -offset $vdd_x
 
 # The cut pitches keep the via arrays inside the V6, V7 and V8 spacing
 # rules, which the default arrays break.
@@ -153,7 +154,10 @@ puts "flow: $widened M5 slivers widened to straps"
 # Feed points
 # --------------------------------------------------------------------------
 
-# Every feed point of the bump plan must lie on an M9 strap of its rail.
+# Every feed point of the bump plan must lie on the centre line of an M9
+# strap of its rail. A point on a strap's edge still counts as on the strap
+# for the drop analyses, but then stands half a strap off the plan.
+set centre_tolerance [ord::microns_to_dbu 0.005]
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net_name {VDD VSS} {
     set boxes {}
@@ -172,7 +176,8 @@ foreach net_name {VDD VSS} {
         set found 0
         foreach box $boxes {
             lassign $box x_min y_min x_max y_max
-            if {$x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+            if {abs(2 * $x - $x_min - $x_max) <= 2 * $centre_tolerance
+                && $y >= $y_min && $y <= $y_max} {
                 set found 1
                 break
             }
@@ -182,7 +187,7 @@ foreach net_name {VDD VSS} {
         }
     }
     if {[llength $missing]} {
-        flow::fail "[llength $missing] feed points of $net_name lie on no M9 strap of it: [lrange $missing 0 5]"
+        flow::fail "[llength $missing] feed points of $net_name lie on no M9 strap centre line of it: [lrange $missing 0 5]"
     }
-    puts "flow: [llength [dict get $feed_points $net_name]] feed points of $net_name on its M9 straps"
+    puts "flow: [llength [dict get $feed_points $net_name]] feed points of $net_name on its M9 strap centre lines"
 }

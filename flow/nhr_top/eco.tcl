@@ -138,19 +138,37 @@ set eco_hold_margin $hold_margin
 # Delay cells
 # --------------------------------------------------------------------------
 
-# Each pin takes enough cells for its largest need at either corner, unless
-# its setup slack would not cover them at the slow corner.
-set late_stage_delay 30.0
-set own_changes 0
+# The flat needs name a pin as the database does, with its brackets
+# escaped, and the top's own timing as the timer does. Both are taken to
+# the timer's name first, since one pin under two names took two sets of
+# cells (473 pins in run r34).
+set merged {}
+set pin_objects {}
 dict for {pin corners} $pin_needs {
-    set stages 1
-    dict for {corner need} $corners {
-        set stages [expr {max($stages, int(ceil($need / $stage_delay($corner))))}]
-    }
     set found [get_pins -quiet $pin]
     if {[llength $found] != 1} {
         flow::fail "hold: $pin matches [llength $found] pins"
     }
+    set name [get_full_name $found]
+    dict set pin_objects $name $found
+    dict for {corner need} $corners {
+        if {![dict exists $merged $name $corner] || [dict get $merged $name $corner] < $need} {
+            dict set merged $name $corner $need
+        }
+    }
+}
+puts "flow: [dict size $pin_needs] hold needs on [dict size $merged] pins"
+
+# Each pin takes enough cells for its largest need at either corner, unless
+# its setup slack would not cover them at the slow corner.
+set late_stage_delay 30.0
+set own_changes 0
+dict for {pin corners} $merged {
+    set stages 1
+    dict for {corner need} $corners {
+        set stages [expr {max($stages, int(ceil($need / $stage_delay($corner))))}]
+    }
+    set found [dict get $pin_objects $pin]
     set shown [join [lmap {corner need} $corners {format "%.1f ps %s" $need $corner}] {, }]
     set setup_slack [get_property $found slack_max]
     if {$setup_slack < $stages * $late_stage_delay + $setup_margin} {

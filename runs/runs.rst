@@ -71,4 +71,7 @@ r33  nhr_part_south 29b32cf  sign-off, release +29.9     0        +3.6      0   
 r33  nhr_part_west  29b32cf  sign-off, release +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
 r34  nhr_top        1e75a6f  slack alone       -5.1      -5.1     +1.9      0         0      171,988, cells twice
 r34  nhr_top        4c18fdd  slack alone       +12.1     0        +1.9      0         0      171,988, one set a pin
+r35  nhr_part_south 4c18fdd  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r35  nhr_part_west  4c18fdd  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
+r35  nhr_top        4c18fdd  sign-off, whole   +12.1     0        +1.9      0         2      171,988, FAIL on V2.S.2
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

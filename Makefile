@@ -398,10 +398,11 @@ $(TOP_TARGETS:%=%-nhr_top):
 ifeq ($(BLOCK),nhr_top)
 
 # The top's grid and bump plan are inputs of its floorplan, the partition
-# clock pins' setting of its tree and routing stages.
+# clock pins' setting of its tree and routing stages, and the partition
+# edge bands of its routing stage.
 FLOORPLAN_TCL  += flow/nhr_top/pdn.tcl scripts/bump_plan.tcl
 CTS_TCL        += flow/nhr_top/partition_clock.tcl
-ROUTE_TCL      += flow/nhr_top/partition_clock.tcl
+ROUTE_TCL      += flow/nhr_top/partition_clock.tcl flow/nhr_top/route_obstructions.tcl
 
 # The partitions' views come from their own runs, before the top's stamps
 # read them.

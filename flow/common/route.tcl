@@ -33,6 +33,12 @@ proc route_checked {report step args} {
     puts "flow: $step leaves no gcell edge over capacity"
 }
 
+# A block may add routing obstructions first (route_obstruction_script in
+# its setup.tcl), which placement and the tree have not seen.
+if {[info exists route_obstruction_script]} {
+    source $route_obstruction_script
+}
+
 route_checked $congestion "global route" -verbose
 estimate_parasitics -global_routing
 

@@ -44,6 +44,10 @@ set repair_on_routes 0
 # placement's estimate did.
 set route_tree_script $::env(BLOCK_DIR)/partition_clock.tcl
 
+# M2 and M3 bands along the partitions' row edges keep the top's vias off
+# the partitions' edge rails.
+set route_obstruction_script $::env(BLOCK_DIR)/route_obstructions.tcl
+
 # --------------------------------------------------------------------------
 # Placement
 # --------------------------------------------------------------------------

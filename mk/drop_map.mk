@@ -28,3 +28,14 @@ drop-maps-nhr_top:
 	  $(DROP_MAP_COMMAND) --net $$net --voltage $(DROP_MAP_FLAT)/$$net.voltage.csv \
 	    --title "$(DROP_MAP_TITLE_FLAT)" --png $(DROP_MAP_IMAGES)/nhr_top_flat_drop_$$net.png || exit 1; \
 	done 2>&1 | tee $(DROP_MAP_LOGS)/drop_maps.log
+
+# Current of each bump in the flat analysis, from the segments that leave
+# its feed points
+.PHONY: bump-currents-nhr_top
+
+bump-currents-nhr_top:
+	@mkdir -p $(DROP_MAP_LOGS)
+	for net in VDD VSS; do \
+	  python3 scripts/bump_currents.py --net $$net --sources $(DROP_MAP_FLAT)/$$net.vsrc \
+	    --current $(DROP_MAP_FLAT)/$$net.current.csv --bumps $(DROP_MAP_BUMPS) || exit 1; \
+	done 2>&1 | tee $(DROP_MAP_LOGS)/bump_currents.log

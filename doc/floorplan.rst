@@ -234,6 +234,15 @@ back 25%. The command bus takes a repeater for each bit next to every
 partition's side pins, and at 25% the strip overflowed at the channel
 mouths by 861 tracks, on gcell edges that all had free tracks.
 
+The partitions' edge rails on their bottom and top edges, and the V2
+arrays on them, stand 9 nm past the outline that the abstracts obstruct,
+and their M3 17 nm. A top V2 routed 21 nm below such an array broke the
+deck's rule V2.S.2 (run r35). The route stage therefore obstructs M2 and
+M3 for 36 nm, one M2 pitch, beyond each partition's bottom and top edges
+(``flow/nhr_top/route_obstructions.tcl``). The bands go in at routing
+only, since in the floorplan they moved placement and the tree and left
+setup 27 ps short (run r36).
+
 The design repair on global routes is left out at the top. Run there, it
 buffered 8,937 nets into or over the partitions against switching
 neighbours, which no limit asks for, and the strip then overflowed by
@@ -305,28 +314,29 @@ whose M9 straps stood 0.75 um west of these points because the grid
 script passed pdngen a strap's edge where it takes the centre line
 (run r34).
 
-The workload's 404.8 mW (run r27) is 578.3 mA on each rail at 0.70 V, or
-16.1 mA for each bump on average. The current of single bumps was summed
-from the current files of the flat analysis of run r27 (section 9.3). For
-every feed point, the currents of the grid segments that leave its source
-were added up, and the nine feed points of a bump were added together.
-Over all feed points the sums come to 578.3 mA on each rail, the whole
-load. The results are given in the following table.
+The workload's 404.6 mW (run r36) is 578.0 mA on each rail at 0.70 V, or
+16.1 mA for each bump on average. ``make bump-currents-nhr_top`` sums the
+current of single bumps from the current files of the flat analysis
+(section 9.3) with ``scripts/bump_currents.py``. For every feed point it
+adds up the currents of the grid segments that leave the point's source,
+and it adds the nine feed points of a bump together. On the layout of run
+r36 the sums come to 578.0 mA on each rail, the whole load. The results
+are given in the following table.
 
 +-----------------------------+-----------------------+----------------------+
 | Bumps                       | VDD (mA)              | VSS (mA)             |
 +=============================+=======================+======================+
 | Mean of 36                  | 16.1                  | 16.1                 |
 +-----------------------------+-----------------------+----------------------+
-| Elbow, 8 of each rail       | 0.1 to 9.8            | 0.3 to 8.5           |
+| Elbow, 8 of each rail       | 0.1 to 9.7            | 0.3 to 8.8           |
 +-----------------------------+-----------------------+----------------------+
-| Long arm east of the elbow, | 14.0 to 23.2          | 12.5 to 25.2         |
+| Long arm east of the elbow, | 14.1 to 23.2          | 12.2 to 25.2         |
 | 18 of each rail             |                       |                      |
 +-----------------------------+-----------------------+----------------------+
-| Short arm above the elbow,  | 13.9 to 29.6          | 13.5 to 30.7         |
+| Short arm above the elbow,  | 13.3 to 30.1          | 13.3 to 30.5         |
 | 10 of each rail             |                       |                      |
 +-----------------------------+-----------------------+----------------------+
-| Worst                       | 29.6 at (125, 425) um | 30.7 at (75, 425) um |
+| Worst                       | 30.1 at (125, 425) um | 30.5 at (75, 425) um |
 +-----------------------------+-----------------------+----------------------+
 
 The elbow's bumps carry little, because the top's own cells draw only
@@ -388,7 +398,7 @@ resistance, so they are given 10.0 ohm/um at their 0.04 um minimum width,
 which is M7's 0.401 ohm a square.
 
 The via arrays between the top's straps are given in the following table,
-counted in the final DEF of run r27. The cut pitches keep the arrays
+counted in the final DEF of run r36. The cut pitches keep the arrays
 inside the V6 to V8 spacing rules, which the default arrays break. The
 resistance of an array follows from the cut resistances that every drop
 analysis here uses, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
@@ -399,9 +409,9 @@ analysis here uses, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
 +==========+===============+===========+=========+=======+=================+
 | M6 to M7 | 0.544 x 0.288 | 0.078     | 4 x 7   | 0.29  | 6,083 and 6,011 |
 +----------+---------------+-----------+---------+-------+-----------------+
-| M7 to M8 | 0.544 x 1.5   | 0.078     | 19 x 7  | 0.062 | 6,379 and 6,224 |
+| M7 to M8 | 0.544 x 1.5   | 0.078     | 19 x 7  | 0.062 | 6,292 and 6,224 |
 +----------+---------------+-----------+---------+-------+-----------------+
-| M8 to M9 | 1.5 x 1.5     | 0.114     | 13 x 13 | 0.037 | 6,882 and 6,660 |
+| M8 to M9 | 1.5 x 1.5     | 0.114     | 13 x 13 | 0.037 | 6,696 and 6,660 |
 +----------+---------------+-----------+---------+-------+-----------------+
 
 8.3 Partition pins
@@ -541,10 +551,10 @@ is set by the spreading in M8 and M9.
 9.3 Results
 -----------
 
-The analyses of the final layout of run r27 are given in the following
-table, at the workload's power of 404.8 mW in the top's sign-off run of r27
+The analyses of the final layout of run r36 are given in the following
+table, at the workload's power of 404.6 mW in the top's sign-off run of r36
 and at 1.25 times it, at the typical corner. The flow's estimate was not
-run in r27, and its row is that of r23 on the layout of r21. The partitions
+run in r36, and its row is that of r23 on the layout of r21. The partitions
 count with the power of their own sign-off runs, and the 1.25 x columns are
 the first two times 1.25. Every SRAM is taken as read in every cycle, at
 2.0 mW for a 256-word SRAM and 1.2 mW for the 128 x 64, and the SRAMs have
@@ -554,22 +564,22 @@ typical-only views, so every figure here is an estimate.
 | Analysis                    | Run       | VDD   | VSS   | VDD at | VSS at | Limit       | State        |
 |                             |           |       |       | 1.25 x | 1.25 x |             |              |
 +=============================+===========+=======+=======+========+========+=============+==============+
-| South partition's own grid, | r27       | 0.27% | 0.30% | 0.34%  | 0.37%  | 0.6% share  | met          |
+| South partition's own grid, | r36       | 0.27% | 0.30% | 0.34%  | 0.37%  | 0.6% share  | met          |
 | sign-off ir check           |           |       |       |        |        |             |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| West partition's own grid,  | r27       | 0.43% | 0.46% | 0.54%  | 0.58%  | 0.6% share  | met          |
+| West partition's own grid,  | r36       | 0.43% | 0.46% | 0.54%  | 0.58%  | 0.6% share  | met          |
 | sign-off ir check           |           |       |       |        |        |             |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Top, sign-off ir check      | r27       | 3.49% | 2.97% | 4.36%  | 3.71%  | 1.8% share  | failed, tool |
+| Top, sign-off ir check      | r36       | 3.29% | 2.93% | 4.11%  | 3.67%  | 1.8% share  | failed, tool |
 |                             |           |       |       |        |        |             | row          |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
 | Top, flow estimate in       | r23,      | 3.46% | 2.97% | 4.33%  | 3.71%  | 1.8% share  | as sign-off  |
 | sign-off's model            | layout of |       |       |        |        |             |              |
 |                             | r21       |       |       |        |        |             |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Flat, top's own cells       | r27       | 1.09% | 1.31% | 1.36%  | 1.64%  | 1.8% share  | met          |
+| Flat, top's own cells       | r36       | 1.08% | 1.34% | 1.35%  | 1.68%  | 1.8% share  | met          |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Flat, partitions' cells,    | r27       | 1.38% | 1.57% | 1.72%  | 1.96%  | 2.4%, 3% at | met          |
+| Flat, partitions' cells,    | r36       | 1.39% | 1.59% | 1.74%  | 1.99%  | 2.4%, 3% at | met          |
 | both levels                 |           |       |       |        |        | 1.25 x      |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
 
@@ -591,26 +601,26 @@ at the 324 feed points alone. It fails where a rail exceeds 3% at 1.25
 times the power, or where the top's own cells exceed 1.8%. By it, both
 levels together stay within the specification's limit, and the top's own
 cells within the top's share. The IR sum script still adds sign-off's top
-figure to each partition's own and reads 4.89% on VDD and 4.28% on VSS at
-1.25 times the power (r27), so its row ``ir_sum`` in ``signoff/pending``
+figure to each partition's own and reads 4.64% on VDD and 4.24% on VSS at
+1.25 times the power (r36), so its row ``ir_sum`` in ``signoff/pending``
 follows the tool row.
 
-The worst nodes of run r27 are given in the following table.
+The worst nodes of run r36 are given in the following table.
 
 +------------------------------+------+----------+--------------------------------------+------------------+
 | Analysis                     | Rail | Drop     | Node                                 | Location (um)    |
 +==============================+======+==========+======================================+==================+
-| Sign-off ir check            | VDD  | 24.4 mV  | g_west[7].u_part                     | (96.51, 420.009) |
+| Sign-off ir check            | VDD  | 23.0 mV  | g_west[7].u_part                     | (96.51, 420.009) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Sign-off ir check            | VSS  | 20.8 mV  | g_west[7].u_part                     | (96.51, 419.625) |
+| Sign-off ir check            | VSS  | 20.5 mV  | g_west[7].u_part                     | (96.51, 419.625) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, top's own cells        | VDD  | 7.63 mV  | output17234                          | (183.90, 445.77) |
+| Flat, top's own cells        | VDD  | 7.56 mV  | output17234                          | (183.90, 445.77) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, top's own cells        | VSS  | 9.16 mV  | PHY_EDGE_ROW_1635_1_left_Right_11607 | (2.11, 441.72)   |
+| Flat, top's own cells        | VSS  | 9.41 mV  | PHY_EDGE_ROW_1657_1_1_Right_12006    | (9.94, 447.66)   |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, partitions' cells      | VDD  | 9.64 mV  | p7_34565, pipe 7                     | (180.86, 438.28) |
+| Flat, partitions' cells      | VDD  | 9.73 mV  | p7_34565, pipe 7                     | (180.86, 438.28) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, partitions' cells      | VSS  | 10.99 mV | p7_160893, pipe 7                    | (16.00, 436.39)  |
+| Flat, partitions' cells      | VSS  | 11.13 mV | p7_160893, pipe 7                    | (16.00, 436.39)  |
 +------------------------------+------+----------+--------------------------------------+------------------+
 
 In sign-off's voltage file of run r27 the top's own cells read up to
@@ -630,31 +640,31 @@ or ``DROP_MAP_SIGNOFF`` for the folder itself) and from the flat
 analysis.
 
 The following map is drawn from the VDD voltage file of sign-off's ir
-check in run r27.
+check in run r36.
 
 .. image:: images/nhr_top_drop_VDD.png
    :width: 640px
-   :alt: VDD drop of nhr_top in sign-off's ir check, run r27
+   :alt: VDD drop of nhr_top in sign-off's ir check, run r36
 
 The following map is drawn from the VSS voltage file of the same run.
 
 .. image:: images/nhr_top_drop_VSS.png
    :width: 640px
-   :alt: VSS drop of nhr_top in sign-off's ir check, run r27
+   :alt: VSS drop of nhr_top in sign-off's ir check, run r36
 
 The following map is drawn from the VDD voltage file of the flat analysis
-of run r27.
+of run r36.
 
 .. image:: images/nhr_top_flat_drop_VDD.png
    :width: 640px
-   :alt: VDD drop of the flat analysis, run r27
+   :alt: VDD drop of the flat analysis, run r36
 
 The following map is drawn from the VSS voltage file of the flat analysis
-of run r27.
+of run r36.
 
 .. image:: images/nhr_top_flat_drop_VSS.png
    :width: 640px
-   :alt: VSS drop of the flat analysis, run r27
+   :alt: VSS drop of the flat analysis, run r36
 
 9.5 Far end of the short arm
 ----------------------------
@@ -664,9 +674,9 @@ The last bump row of the short arm stands at y = 425 um and its pads end at
 7's partition reaches y = 461.5 um. The current of this band reaches the
 grid from one side only, so the last row's bumps carry the most current
 of any (section 8.1), and the top's worst cells of both rails lie there.
-In the flat analysis of run r27 the worst VSS cell, at (2.1, 441.7) um,
-reads 9.16 mV (1.31%) and stands 71 um from the nearest VSS bump. The
-worst VDD cell, at (183.9, 445.8) um, reads 7.63 mV (1.09%). The end of
+In the flat analysis of run r36 the worst VSS cell, at (9.9, 447.7) um,
+reads 9.41 mV (1.34%) and stands 69 um from the nearest VSS bump. The
+worst VDD cell, at (183.9, 445.8) um, reads 7.56 mV (1.08%). The end of
 the long arm lies 24 um beyond its last bump column. There the cells of
 pipe 4 read at most 8.0 mV and the top's own cells 6.2 mV.
 
@@ -678,9 +688,9 @@ straps over the last 40 um of the short arm, as run r22 noted.
 ==========
 
 The top was last built from synthesis through routing, the change stage
-and the GDS in run r27, from an empty build folder at commit cd0d9a5 with
-the grid of r26, and with both partitions' views and netlists from their
-signed-off layouts. The figures are given in the following table. They rest
+and the GDS in run r36, from an empty build folder at commit a43ab42 with
+the grid of r34 and the partition edge bands of r36, and with both
+partitions' views and netlists from their signed-off layouts. The figures are given in the following table. They rest
 on abstracts of the partitions and on the flow's own extraction, and are
 estimates.
 
@@ -693,10 +703,10 @@ estimates.
 +--------------------------------------------+------------------------------+
 | Setup WNS, slow corner, after placement    | +50.0 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after the tree     | +16.1 ps (TNS 0)             |
+| Setup WNS, slow corner, after the tree     | +16.2 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Hold buffers after the tree and on global  | 18 and 42                    |
-| routes, delay cells in the change stage    | 639                          |
+| Hold buffers after the tree and on global  | 21 and 66                    |
+| routes, delay cells in the change stage    | 451                          |
 +--------------------------------------------+------------------------------+
 | Global route overflow, final               | no edge over its adjusted    |
 |                                            | capacity, free tracks left   |
@@ -705,20 +715,20 @@ estimates.
 | Router violations, routing and change      | 0 and 0                      |
 | stage                                      |                              |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, final              | +3.9 ps (TNS 0)              |
+| Setup WNS, slow corner, final              | +8.7 ps (TNS 0)              |
 +--------------------------------------------+------------------------------+
-| Hold WNS, final, slow and fast corner      | +24.1 ps and +5.7 ps         |
+| Hold WNS, final, slow and fast corner      | +22.3 ps and +5.8 ps         |
 +--------------------------------------------+------------------------------+
-| Utilization, final                         | 36.8%, 18,729 cells          |
+| Utilization, final                         | 36.7%, 18,567 cells          |
 +--------------------------------------------+------------------------------+
 
-The layout of r27 is shown in the following picture, drawn from the final
+The layout of r36 is shown in the following picture, drawn from the final
 DEF by ``make image-nhr_top``, with the partitions drawn as their
 abstracts.
 
 .. image:: images/nhr_top.png
    :width: 480px
-   :alt: routed nhr_top of run r27
+   :alt: routed nhr_top of run r36
 
 Three faults of the earlier rounds were mended. The partitions' abstracts
 blocked M1 to M6 from 0.023 um below to 0.023 um above their outlines, so
@@ -734,15 +744,16 @@ header pins. With the partition clock pins set between their port hold
 limits (section 6) and the repair mending only the ends that miss
 (section 7), it added 4 in run r18.
 
-On the layout of r27 the change stage's flat step (section 7) found 465
-partition pins under its 3 ps margin. The worst were a scan input of pipe
-5 at -12.2 ps (shift, slow corner) and descriptor inputs of pipe 7 at
--8.5 ps (func and mbist, fast corner). Together with the ends under 3 ps
-in the top's own timing, 605 pins took 639 delay cells, and none was left
-to the repair. They are 598 descriptor pins and 7 scan inputs, all of
-pipes 5 to 7. In the top's whole sign-off run of r27 the worst setup
-slack on this layout is +5.0 ps (func and mbist, slow corner) and the
-worst hold slack +5.6 ps (fast corner).
+On the layout of r36 the change stage's flat step (section 7) found 332
+pins under its 3 ps margin, which with the ends under 3 ps in the top's
+own timing gave 572 needs on the same 332 pins. Each pin takes the cells
+of its largest need, 451 delay cells in all, and none was left to the
+repair. 329 of the pins are descriptor inputs, and all lie in pipes 6 and
+7. Until r34 a pin that both timings named took a set of cells for each,
+because one names it with escaped brackets and the other without (140 of
+465 pins in r27 to r33). In the top's whole sign-off run of r36 the worst
+setup slack on this layout is +7.6 ps (func and mbist, slow corner) and
+the worst hold slack +5.3 ps (fast corner).
 
 11 Checks across the levels
 ===========================

@@ -20,14 +20,13 @@ Bremen-NHR interface specification.
 
 Both partitions are signed off. Their layouts are those of runs r15
 (south) and r17 (west), and both ended a whole sign-off run with SIGNOFF
-PASS again in r27. The top's layout is that of r26, built again from an
-empty build folder in r27 (commit cd0d9a5). Its whole sign-off run of r27
-passed 27 checks and ended with SIGNOFF FAIL, so the macro as a whole is
-not signed off. The static drop check stays open on its tool row. The DRC
+PASS again in r36. The top's layout is that of r36, built from an empty
+build folder at commit a43ab42. Its whole sign-off run of r36 passed 28
+checks and ended with SIGNOFF OPEN on the static drop check, which stays
+open on its tool row, so the macro as a whole is not signed off. The DRC
 check found no marker beyond the rule classes that stock blocks break too,
-in the 611 of 3,055 windows that the deck ran, and failed only because the
-pending row ``nhr_top:drc`` had nothing left under it. That row has been
-removed since. Section 10 lists what is open.
+in the 611 of 3,055 windows that the deck ran. Section 10 lists what is
+open.
 
 The corners named in these notes are given in the following table.
 
@@ -127,6 +126,12 @@ its edge rails, which the abstract leaves out. The GDS figures come from
 the GDS check of ``make handoff`` on the top's GDS of r27, which holds
 the partitions' layouts of r15 and r17.
 
+The rails on the bottom and top edges and the V2 arrays on them stand
+9 nm past the outline, and a top V2 routed 21 nm from one of those arrays
+broke the rule V2.S.2 (run r35). The top therefore keeps its M2 and M3
+out of a band 36 nm deep along each partition's bottom and top edges
+(run r36). A design that places these partitions must keep the same band.
+
 3 Supply and bumps
 ==================
 
@@ -193,21 +198,21 @@ hold limits of its partition's descriptor inputs and header outputs, as
 the Bremen-NHR top floorplan, section 6, describes. The arrival of the
 rising edge at each pin is given in the following table, as the mean of
 the early and late arrival with the derates, in ps from the ``clk`` port.
-It was read by ``make handoff`` on the final netlist and extraction of r27
+It was read by ``make handoff`` on the final netlist and extraction of r36
 with the partitions' Liberty views (``build/handoff/nhr_top/clock_pins.rpt``).
 
 =====================  ======  ======  =======
 Pin                    slow    fast    typical
 =====================  ======  ======  =======
-``g_south[0].u_part``  356.4   222.1   270.4
-``g_south[1].u_part``  359.4   221.6   271.4
-``g_south[2].u_part``  356.0   219.7   269.0
-``g_south[3].u_part``  333.3   210.5   254.5
-``g_south[4].u_part``  336.3   213.6   257.4
-``g_west[5].u_part``   379.3   235.6   287.9
-``g_west[6].u_part``   362.0   227.5   276.0
-``g_west[7].u_part``   372.0   236.9   285.8
-spread                 46.0    26.4    33.4
+``g_south[0].u_part``  350.4   218.7   266.1
+``g_south[1].u_part``  356.1   219.4   268.8
+``g_south[2].u_part``  353.8   218.0   267.1
+``g_south[3].u_part``  331.4   209.2   253.0
+``g_south[4].u_part``  333.8   211.6   255.3
+``g_west[5].u_part``   354.8   221.1   269.6
+``g_west[6].u_part``   360.8   226.5   274.9
+``g_west[7].u_part``   374.1   239.0   287.9
+spread                 42.7    29.8    34.9
 =====================  ======  ======  =======
 
 4.3 Latency and skew at the registers
@@ -217,7 +222,11 @@ Behind its ``clk`` pin each partition has a tree of its own. The latency
 from the port of each level to its registers is given in the following
 table, as the mean and the range over all registers of the clock, in ps.
 All figures come from the sign-off runs of r27, and the partitions' are
-the same as in r21. Port skew is the largest distance of a register on a
+the same as in r21 and r36. The top's rows belong to its layout of r27.
+On the layout of r36 sign-off's clocks check puts the mean arrival at the
+top's ``clk`` port registers at 611, 373 and 459 ps (slow, fast, typical)
+with 3.8 ps of port skew, and at its ``tck`` port registers at 339, 214
+and 259 ps with 28.9 ps. Port skew is the largest distance of a register on a
 port path from the mean at the worst corner, which sign-off holds to 5% of
 the clock's period.
 
@@ -231,11 +240,12 @@ top, ``tck``    77         341.4 (310.6 - 354.5)  214.7 (190.0 - 228.8)  260.7 (
 ==============  =========  =====================  =====================  =====================  =========
 
 A partition register sees ``clk`` at the sum of its pin's arrival in
-section 4.2 and its partition's own latency. With the pin arrivals and
-the partitions' mean latencies of r27, the mean arrival at the registers
-of a partition lies between 544 and 631 ps from the ``clk`` port at the
-slow corner, 343 and 390 ps at the fast corner and 415 and 476 ps at the
-typical one, and that of the top's own registers is 618, 377 and 465 ps.
+section 4.2 and its partition's own latency. With the pin arrivals of r36
+and the partitions' mean latencies, the mean arrival at the registers of a
+partition lies between 542 and 626 ps from the ``clk`` port at the slow
+corner, 341 and 392 ps at the fast corner and 413 and 476 ps at the
+typical one, and that of the top's port registers is 611, 373 and 459 ps
+(r36).
 These are the block's insertion delays for the chip's clock tree. The tree
 of ``tck`` stays in the elbow.
 
@@ -428,28 +438,28 @@ views are given in the following table.
 ============================  ===================================================  ==============  ==========================
 File                          Holds                                                Corner          Run
 ============================  ===================================================  ==============  ==========================
-``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r33, layouts r15 and r17
-``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r33, layouts r15 and r17
-``PART.v``                    final netlist, scan chains stitched                  all             r33, layouts r15 and r17
-``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r33, layouts r15 and r17
-``PART_MODE.sdc``             the mode's constraints, flattened                    all             r33, layouts r15 and r17
-``nhr_top.gds``               the top with both partitions merged in               none            r27, r33
-``nhr_top.v``                 final netlist, partitions as instances               all             r27, r33
-``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r27, r33
-``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r27, r33
-``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r27, r33
+``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r36, layouts r15 and r17
+``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r36, layouts r15 and r17
+``PART.v``                    final netlist, scan chains stitched                  all             r36, layouts r15 and r17
+``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r36, layouts r15 and r17
+``PART_MODE.sdc``             the mode's constraints, flattened                    all             r36, layouts r15 and r17
+``nhr_top.gds``               the top with both partitions merged in               none            r36
+``nhr_top.v``                 final netlist, partitions as instances               all             r36
+``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r36
+``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r36
+``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r36
 ============================  ===================================================  ==============  ==========================
 
 PART stands for ``nhr_part_south`` or ``nhr_part_west``, CORNER for
 ``slow``, ``fast`` or ``typical`` and MODE for ``func``, ``shift`` or
 ``mbist``. Every view was written by ``make handoff`` in run r27, and
-again on the build of run r33 at commit 29b32cf (1 minute 23 seconds,
+again on the build of run r36 at commit a43ab42 (1 minute 19 seconds,
 every SDC and GDS check passed). The partitions' layouts are those of r15
-(south) and r17 (west), which r27, r30 and r33 built again from the
-sources and signed off again. The abstract and the
+(south) and r17 (west), which r27, r30, r33, r35 and r36 built again from
+the sources and signed off again. The abstract and the
 three Liberty files of each partition are committed in ``views/``
-(``make handoff-views`` copies them there), and those of r27 and r33 are
-equal to them byte for byte, as the rebuilt check of both partitions' runs
+(``make handoff-views`` copies them there), and those of r27, r33 and r36
+are equal to them byte for byte, as the rebuilt check of both partitions' runs
 found. Sign-off's rebuilt check holds the committed views equal to the copies
 that ``make handoff`` takes from the current layout. ``make abstract-PART``
 writes these copies too, so that a whole sign-off run finds them.
@@ -465,8 +475,8 @@ to 291.5 ps fast and 304.3 to 503.6 ps slow (r32).
 
 The Liberty views hold no port drivers or loads, which the level above
 supplies. The SRAMs are empty cells in every GDS and must be filled with
-the memories' own layouts at chip level. The top's GDS of r27 comes from
-the mended GDS merge. In the top's whole sign-off run of r27 the DRC deck
+the memories' own layouts at chip level. The top's GDS of r36 comes from
+the mended GDS merge. In the top's whole sign-off run of r36 the DRC deck
 found no marker on it beyond the rule classes that stock blocks break too,
 in the 611 of its 3,055 windows that it ran.
 
@@ -516,21 +526,21 @@ SRAM layout                           empty cells, no layout in the kit
 =============
 
 The open rows of ``signoff/pending`` are given in the following table,
-with the figures of r27. The README compares the targets with the
+with the figures of r36. The README compares the targets with the
 measured figures.
 
 ===============  =============================================================
 Row              Open
 ===============  =============================================================
-``nhr_top:ir``   sign-off's drop 3.49% on VDD and 2.97% on VSS against 1.8%,
-                 at 404.8 mW. The row is a limit of the tool's partition
+``nhr_top:ir``   sign-off's drop 3.29% on VDD and 2.93% on VSS against 1.8%,
+                 at 404.6 mW. The row is a limit of the tool's partition
                  current model. The flat analysis of both levels that stands
-                 in reads 1.38% on VDD and 1.57% on VSS at the partitions'
-                 cells and 1.09% and 1.31% at the top's own.
-``ir_sum``       the sum over both levels at 1.25 times the power, 4.89% on
-                 VDD and 4.28% on VSS against 3%. It adds sign-off's top
+                 in reads 1.39% on VDD and 1.59% on VSS at the partitions'
+                 cells and 1.08% and 1.34% at the top's own.
+``ir_sum``       the sum over both levels at 1.25 times the power, 4.64% on
+                 VDD and 4.24% on VSS against 3%. It adds sign-off's top
                  figure and follows the row ``nhr_top:ir``. The flat
-                 analysis reads 1.72% and 1.96% at 1.25 times the power.
+                 analysis reads 1.74% and 1.99% at 1.25 times the power.
 ===============  =============================================================
 
 Only scan shift is simulated. No capture constraints or ATPG patterns

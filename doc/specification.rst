@@ -681,39 +681,42 @@ in the sections above, and the measured values come from the runs named.
 ===========================  =================================  ========================  ==============================================
 Target                       Limit                              Design value              Measured
 ===========================  =================================  ========================  ==============================================
-Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +29.9 ps, west +14.6 ps, top +5.0 ps,
-                                                                                          flat +18.7 ps (r27, r30, r33)
-Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +3.6 ps, west +9.6 ps, top +5.6 ps,
-                                                                                          flat +2.8 ps (r27, r30, r33)
-Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r27, r30, r33)
-Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r27, r30, r33)
-Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  1.72% VDD, 1.96% VSS at 1.25 x, flat (r33),
-                                                                                          sign-off's top 3.49% VDD, 2.97% VSS open
-                                                                                          as a tool row (r33), section 9
-SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level, check passed (r33)
+Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +29.9 ps, west +14.6 ps, top +7.6 ps,
+                                                                                          flat +18.7 ps (r36)
+Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +3.6 ps, west +9.6 ps, top +5.3 ps,
+                                                                                          flat +2.0 ps (r36)
+Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r27 to r36)
+Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r27 to r36)
+Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  1.74% VDD, 1.99% VSS at 1.25 x, flat (r36),
+                                                                                          sign-off's top 3.29% VDD, 2.93% VSS open
+                                                                                          as a tool row (r36), section 9
+SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level, check passed (r36)
 Partition utilization        53% at RTL freeze                  53% placed                53.6% south, 53.8% west placed,
-                                                                                          check passed (r33)
-Channels between partitions  at most 12 um                      12 um                     widest 11.988 um, check passed (r33)
+                                                                                          check passed (r36)
+Channels between partitions  at most 12 um                      12 um                     widest 11.988 um, check passed (r36)
 Input delay at the top       470 ps                             445 ps left inside        not measured on its own
 Output delay at the top      377 ps                             538 ps left inside        not measured on its own
 ===========================  =================================  ========================  ==============================================
 
 Both partitions ended a whole sign-off run with SIGNOFF PASS in r27 and
-again in r30 and r33, each time built from an empty build folder, on the layouts of
-r15 (south) and r17 (west). The top's figures come from its layout of r26,
-built again in r27, r30 and r33, byte for byte the same each time. Its whole
-sign-off run of r33 passed 28 checks, DRC, LVS and timing in every mode at
-every corner among them, and ended with SIGNOFF OPEN on the drop check
-alone, so the block is not signed off. The drop check stays open on its
+again in r30, r33, r35 and r36, each time built from an empty build folder,
+on the layouts of r15 (south) and r17 (west). The top's figures come from
+its layout of r36, with its M8 and M9 straps on the bump plan, one set of
+hold delay cells a pin and M2 and M3 bands along the partitions' edge rails
+(runs r34 to r36). Its whole sign-off run of r36 passed 28 checks, DRC, LVS
+and timing in every mode at every corner among them, and ended with
+SIGNOFF OPEN on the drop check alone, so the block is not signed off. The drop check stays open on its
 tool row, and the flat analysis of section 9 stands in for it. The DRC
 check found no marker beyond the rule classes that stock blocks break too,
 in the 611 of 3,055 windows that the deck ran. The markers of earlier runs
 (54,125 of the rule M5.AUX.3 and one of V5.M5.EN.1 in r22, the one of
 V5.M5.EN.1 again in r24) came from the GDS merge and from a 24 nm M5 sliver
-of the top's grid, and both were mended (the sliver in r26). Flat timing
+of the top's grid, and both were mended (the sliver in r26). The pair of
+V2.S.2 in r35 came from a top via next to a partition's edge rail, and
+the routing bands of r36 mended it. Flat timing
 across the levels was run on the final netlists and extraction of all three
-levels (r27, r30, r33). The testbench reports the rate as lookups per pipe per
+levels (r27 to r36). The testbench reports the rate as lookups per pipe per
 cycle from the sustained workload and the latency from every run.
 Sign-off's gate-level simulation check read both on the top's final
 netlist, and ``make final-sim-nhr_top`` read them again with the final
-netlists of all three levels together (r27, r30, r33).
+netlists of all three levels together (r27 to r36).

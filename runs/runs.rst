@@ -74,4 +74,10 @@ r34  nhr_top        4c18fdd  slack alone       +12.1     0        +1.9      0   
 r35  nhr_part_south 4c18fdd  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
 r35  nhr_part_west  4c18fdd  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
 r35  nhr_top        4c18fdd  sign-off, whole   +12.1     0        +1.9      0         2      171,988, FAIL on V2.S.2
+r36  nhr_top        a43ab42  slack alone       +7.6      0        +5.3      0         0      171,988, edge bands
+r36  nhr_part_south a43ab42  sign-off, whole   +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r36  nhr_part_west  a43ab42  sign-off, whole   +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
+r36  nhr_top        a43ab42  sign-off, whole   +7.6      0        +5.3      0         0      171,988, SIGNOFF OPEN
+r36  nhr_part_south a43ab42  sign-off, release +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
+r36  nhr_part_west  a43ab42  sign-off, release +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

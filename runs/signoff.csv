@@ -29,16 +29,16 @@ nhr_part_west,timed_endpoints,39675
 nhr_part_west,wire_length_um,197825
 nhr_top,bench_latency_cycles,14
 nhr_top,bench_lookups_per_pipe_cycle,1
-nhr_top,cell_area_um2,2332.73
+nhr_top,cell_area_um2,2266.93
 nhr_top,core_area_um2,302134
 nhr_top,die_area_um2,302150
 nhr_top,excepted_endpoints,288
 nhr_top,exceptions,12
-nhr_top,hold_slack_ns,0.005596
+nhr_top,hold_slack_ns,0.005261
 nhr_top,max_delays_ns,0.943
 nhr_top,period_ns,0.943
-nhr_top,power_mw,404.779
-nhr_top,setup_slack_ns,0.004974
+nhr_top,power_mw,404.617
+nhr_top,setup_slack_ns,0.007621
 nhr_top,synth_cells,4160
 nhr_top,timed_endpoints,37122
-nhr_top,wire_length_um,454047
+nhr_top,wire_length_um,449648

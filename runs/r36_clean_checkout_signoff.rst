@@ -126,7 +126,7 @@ The straps on the bump plan lowered sign-off's top drop from 3.49% to
 3.29% on VDD, where the model's midpoint nodes still set the figure. The
 flat analysis read slightly more than in r33 (1.74% against 1.72% on VDD
 at 1.25 times the power), at the same partition cells. A DRC run with
-another seed, which would check other windows, was not made.
+another seed, on other windows, passed afterwards (r37).
 
 4 Release bars on the partitions
 ================================

@@ -80,4 +80,5 @@ r36  nhr_part_west  a43ab42  sign-off, whole   +14.6     0        +9.6      0   
 r36  nhr_top        a43ab42  sign-off, whole   +7.6      0        +5.3      0         0      171,988, SIGNOFF OPEN
 r36  nhr_part_south a43ab42  sign-off, release +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
 r36  nhr_part_west  a43ab42  sign-off, release +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
+r37  nhr_top        a43ab42  DRC, seed 2       --        --       --        --        0      171,988, second sample
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

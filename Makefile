@@ -50,12 +50,21 @@ SIGNOFF_ARGS           ?=
 SIGNOFF_PARTITION_ARGS ?=
 SIGNOFF_TOP_ARGS       ?=
 
-.PHONY: signoff signoff-nhr_top
+.PHONY: signoff signoff-nhr_top sram-views
 
-signoff-nhr_top:
+# Sign-off counts each SRAM at its stated read power alone, so it reads
+# views of the kit's SRAMs without their Liberty power.
+SIGNOFF_SRAMS  := fakeram7_256x34 fakeram_256x64 fakeram7_256x32 fakeram7_128x64
+
+sram-views:
+	@for sram in $(SIGNOFF_SRAMS); do \
+	  python3 scripts/sram_signoff_view.py --lib $(LIB_DIR)/$$sram.lib --out build/sram_views/$$sram.lib || exit 1; \
+	done
+
+signoff-nhr_top: sram-views
 	signoff run signoff/nhr_top.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(SIGNOFF_TOP_ARGS) --out build/signoff/nhr_top
 
-signoff:
+signoff: sram-views
 	status=0; \
 	for block in $(PARTITIONS); do \
 	  $(MAKE) --no-print-directory BLOCK=$$block final abstract || { status=1; continue; }; \

@@ -32,6 +32,9 @@ step() {
 # Function
 # ==========================================================================
 
+# Sign-off reads the SRAMs' views without Liberty power
+step sram_views make --no-print-directory sram-views
+
 # Coverage and mutants run once, at the top, whose bench and RTL hold every
 # module; the partition levels check their own descriptions and benches.
 step function_nhr_top signoff run signoff/nhr_top.toml --only lock,design,bench,coverage,mutants --out "$OUT/function_nhr_top"

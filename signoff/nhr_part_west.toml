@@ -68,20 +68,27 @@ sdc  = ["sdc/nhr_part_mbist.sdc"]
 # SRAM models
 # ==========================================================================
 
+# Each SRAM's power is its stated read figure in the limits alone: its view
+# is the kit's with the Liberty power left out (make sram-views).
+
 [[macro]]
 name  = "fakeram_256x64"
+lib   = { typical = "build/sram_views/fakeram_256x64.lib" }
 model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_256x34"
+lib   = { typical = "build/sram_views/fakeram7_256x34.lib" }
 model = ["models/fakeram7_256x34.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
+lib   = { typical = "build/sram_views/fakeram7_256x32.lib" }
 model = ["models/fakeram7_256x32.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"
+lib   = { typical = "build/sram_views/fakeram7_128x64.lib" }
 model = ["models/fakeram7_128x64.sv"]
 
 # ==========================================================================

@@ -46,20 +46,25 @@ lef  = "build/nhr_part_west/views/nhr_part_west.lef"
 gds  = "build/nhr_part_west/final.gds"
 lib  = { slow = "build/nhr_part_west/views/nhr_part_west_slow.lib", fast = "build/nhr_part_west/views/nhr_part_west_fast.lib", typical = "build/nhr_part_west/views/nhr_part_west_typical.lib" }
 
+# SRAM views as at the partitions, with the Liberty power left out
 [[macro]]
 name  = "fakeram_256x64"
+lib   = { typical = "build/sram_views/fakeram_256x64.lib" }
 model = ["models/fakeram_256x64.sv"]
 
 [[macro]]
 name  = "fakeram7_256x34"
+lib   = { typical = "build/sram_views/fakeram7_256x34.lib" }
 model = ["models/fakeram7_256x34.sv"]
 
 [[macro]]
 name  = "fakeram7_256x32"
+lib   = { typical = "build/sram_views/fakeram7_256x32.lib" }
 model = ["models/fakeram7_256x32.sv"]
 
 [[macro]]
 name  = "fakeram7_128x64"
+lib   = { typical = "build/sram_views/fakeram7_128x64.lib" }
 model = ["models/fakeram7_128x64.sv"]
 
 # ==========================================================================

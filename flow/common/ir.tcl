@@ -48,7 +48,8 @@ close $handle
 # IR_POWER names a table of instance powers from a power run of the
 # workload (instance in the first column, watts in the last); cells that
 # it does not name, and every cell without it, take Liberty power at the
-# activity below. Each SRAM adds the figure for a read every cycle.
+# activity below. Each SRAM counts its figure for a read every cycle alone,
+# in place of its Liberty power.
 set_power_activity -input -activity 0.2
 set block [ord::get_db_block]
 set listed {}
@@ -67,7 +68,9 @@ set named 0
 foreach inst [$block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
     set master [[$inst getMaster] getName]
-    if {[dict exists $listed $name]} {
+    if {[dict exists $sram_read_mw $master]} {
+        set watts [expr {1e-3 * [dict get $sram_read_mw $master]}]
+    } elseif {[dict exists $listed $name]} {
         set watts [dict get $listed $name]
         incr named
     } else {
@@ -75,9 +78,6 @@ foreach inst [$block getInsts] {
         foreach kind {internal switching leakage} value [sta::instance_power [get_cells [$inst getName]] [sta::cmd_scene]] {
             set watts [expr {$watts + $value}]
         }
-    }
-    if {[dict exists $sram_read_mw $master]} {
-        set watts [expr {$watts + 1e-3 * [dict get $sram_read_mw $master]}]
     }
     set_pdnsim_inst_power -inst [$inst getName] -power $watts
     set total [expr {$total + $watts}]

@@ -81,4 +81,7 @@ r36  nhr_top        a43ab42  sign-off, whole   +7.6      0        +5.3      0   
 r36  nhr_part_south a43ab42  sign-off, release +29.9     0        +3.6      0         0      13,526, SIGNOFF PASS
 r36  nhr_part_west  a43ab42  sign-off, release +14.6     0        +9.6      0         0      13,554, SIGNOFF PASS
 r37  nhr_top        a43ab42  DRC, seed 2       --        --       --        --        0      171,988, second sample
+r38  nhr_part_south ef5d3c9  sign-off, whole   +29.9     0        +3.6      0         0      13,526, FAIL on record
+r38  nhr_part_west  ef5d3c9  sign-off, whole   +14.6     0        +9.6      0         0      13,554, FAIL on record
+r38  nhr_top        ef5d3c9  drop check alone  --        --       --        --        --     171,988, VDD 1.92%
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

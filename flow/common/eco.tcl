@@ -39,6 +39,33 @@ foreach inst [$block getInsts] {
 set own_changes 0
 source $::env(BLOCK_DIR)/eco.tcl
 
+# A block may ask for end_hold_margin (ps) of hold slack at every end. Each
+# end under it takes delay cells in front of its pin, as long as its setup
+# slack at the slow corner covers them. The repair would instead pad every
+# end below the margin (175 buffers for one end at 3.6 ps under 5 ps, r39).
+if {[info exists end_hold_margin]} {
+    set delay_cell BUFx2_ASAP7_75t_R
+    set fast_stage_delay 8.0
+    set slow_stage_delay 30.0
+    foreach path_end [find_timing_paths -path_delay min -slack_max $end_hold_margin \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        set pin [get_property $path_end endpoint]
+        set slack [get_property $path_end slack]
+        set stages [expr {max(1, int(ceil(($end_hold_margin - $slack) / $fast_stage_delay)))}]
+        set setup_slack [get_property $pin slack_max]
+        if {$setup_slack < $stages * $slow_stage_delay + $setup_margin} {
+            puts "flow: hold [format %.1f $slack] ps at [get_full_name $pin] left to the repair: setup slack [format %.1f $setup_slack] ps"
+            continue
+        }
+        for {set stage 0} {$stage < $stages} {incr stage} {
+            insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+                -buffer_name hold_delay -net_name hold_delay
+            incr own_changes
+        }
+        puts "flow: hold [format %.1f $slack] ps at [get_full_name $pin], $stages x $delay_cell"
+    }
+}
+
 # The leaf drivers to change and the hold need are read first. Fillers
 # leave the rows only where something changes, so that the changed and new
 # cells find room and an unchanged block keeps its routed layout.

@@ -19,15 +19,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # --------------------------------------------------------------------------
 
-# Rails on M1 and M2 as the kit's cells need them, straps on M5 and M6 at
-# the kit's 5.4 um pitch. The M6 straps are the pins that the top reaches
-# from M7. The M5 straps are 0.216 um wide, so that each stack from the
-# rails has 6, 4 and 3 cuts in V2, V3 and V4, where 0.12 um gave 3, 2 and 2.
+# Rails on M1 and M2 as the kit's cells need them, straps on M5 at the
+# kit's 5.4 um pitch. The M5 straps are 0.216 um wide, so that each stack
+# from the rails has 6, 4 and 3 cuts in V2, V3 and V4, where 0.12 um gave
+# 3, 2 and 2. The M6 straps are the pins that the top reaches from M7. No
+# V5 rule of the kit spans an M6 strap wider than 0.288 um, so their metal
+# is doubled by a 2.7 um pitch instead of a wider strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset $m5_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 # The kit's wide power rule between M4 and M5 makes a single bar cut; plain
 # cut arrays are used instead.

@@ -58,7 +58,7 @@ set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILL
 # Power
 # --------------------------------------------------------------------------
 
-# SRAM power at one read every cycle, in mW on top of Liberty's, for the
+# SRAM power at one read every cycle, in mW in place of Liberty's, for the
 # drop estimate.
 set sram_read_mw {
     fakeram_256x64   2.0

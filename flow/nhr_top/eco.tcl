@@ -15,7 +15,10 @@
 # The routed top and the partitions' final netlists are therefore timed
 # flat in every mode at both corners, and each top-level net into a path
 # under the margin gets delay cells in front of the pin that it enters.
-set flat_margin   3.0
+# The margin is 3 ps, and the needs aim 1 ps past it, because the
+# stage's own changes and routing moved ends by up to 1.0 ps (+2.0 ps flat
+# after the stage in r36, +2.9 ps in r39).
+set flat_margin   4.0
 set delay_cell    BUFx2_ASAP7_75t_R
 set flat_dir      $::env(RESULTS_DIR)/flat_hold
 file mkdir $flat_dir

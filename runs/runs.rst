@@ -84,4 +84,7 @@ r37  nhr_top        a43ab42  DRC, seed 2       --        --       --        --  
 r38  nhr_part_south ef5d3c9  sign-off, whole   +29.9     0        +3.6      0         0      13,526, FAIL on record
 r38  nhr_part_west  ef5d3c9  sign-off, whole   +14.6     0        +9.6      0         0      13,554, FAIL on record
 r38  nhr_top        ef5d3c9  drop check alone  --        --       --        --        --     171,988, VDD 1.92%
+r39  nhr_part_south 3e17f1a  sign-off, whole   +24.1     0        +5.3      0         0      13,526, trial, pins 2.7 um
+r39  nhr_part_west  3e17f1a  sign-off, whole   +4.6      0        +10.0     0         0      13,554, trial, pins 2.7 um
+r39  nhr_top        3e17f1a  drop check alone  --        --       --        --        --     171,988, VDD 1.47%
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

@@ -264,9 +264,13 @@ which lies about 40 ps earlier at the slow corner. The change stage
 therefore times the routed top flat with both partitions' final netlists
 in every mode at both corners, and every path under 3 ps of hold gets
 delay cells in front of the partition pin or top register pin that it
-enters. Every end under 3 ps in the top's own timing gets one as well,
-since sign-off's extraction read hold up to 3.6 ps worse than the flow's.
-The repair then mends only real misses. Run r21 records the diagnosis.
+enters, aimed 1 ps past that margin (section 10). Every end under 3 ps in
+the top's own timing gets one as well, since sign-off's extraction read
+hold up to 3.6 ps worse than the flow's. The repair then mends only real
+misses. Run r21 records the diagnosis. A partition's change stage gives
+every end under 5 ps of hold in its own timing delay cells in the same
+way, since sign-off read a port register of the south partition 4.6 ps
+below the flow (run r39).
 
 8 Bump and strap plan
 =====================
@@ -314,29 +318,30 @@ whose M9 straps stood 0.75 um west of these points because the grid
 script passed pdngen a strap's edge where it takes the centre line
 (run r34).
 
-The workload's 404.6 mW (run r36) is 578.0 mA on each rail at 0.70 V, or
-16.1 mA for each bump on average. ``make bump-currents-nhr_top`` sums the
+The workload's 238.1 mW (run r40) is 340.1 mA on each rail at 0.70 V, or
+9.4 mA for each bump on average. ``make bump-currents-nhr_top`` sums the
 current of single bumps from the current files of the flat analysis
 (section 9.3) with ``scripts/bump_currents.py``. For every feed point it
 adds up the currents of the grid segments that leave the point's source,
 and it adds the nine feed points of a bump together. On the layout of run
-r36 the sums come to 578.0 mA on each rail, the whole load. The results
-are given in the following table.
+r40 the sums come to 340.1 mA on each rail, the whole load. The results
+are given in the following table. Each SRAM counts at the specification's
+figure for a read every cycle, so they are estimates.
 
 +-----------------------------+-----------------------+----------------------+
 | Bumps                       | VDD (mA)              | VSS (mA)             |
 +=============================+=======================+======================+
-| Mean of 36                  | 16.1                  | 16.1                 |
+| Mean of 36                  | 9.4                   | 9.4                  |
 +-----------------------------+-----------------------+----------------------+
-| Elbow, 8 of each rail       | 0.1 to 9.7            | 0.3 to 8.8           |
+| Elbow, 8 of each rail       | 0.1 to 5.2            | 0.2 to 5.0           |
 +-----------------------------+-----------------------+----------------------+
-| Long arm east of the elbow, | 14.1 to 23.2          | 12.2 to 25.2         |
+| Long arm east of the elbow, | 8.2 to 14.3           | 8.2 to 13.7          |
 | 18 of each rail             |                       |                      |
 +-----------------------------+-----------------------+----------------------+
-| Short arm above the elbow,  | 13.3 to 30.1          | 13.3 to 30.5         |
+| Short arm above the elbow,  | 9.0 to 17.6           | 8.3 to 16.8          |
 | 10 of each rail             |                       |                      |
 +-----------------------------+-----------------------+----------------------+
-| Worst                       | 30.1 at (125, 425) um | 30.5 at (75, 425) um |
+| Worst                       | 17.6 at (125, 425) um | 16.8 at (75, 425) um |
 +-----------------------------+-----------------------+----------------------+
 
 The elbow's bumps carry little, because the top's own cells draw only
@@ -348,9 +353,10 @@ feeds the 40 um beyond it (section 9.5).
 
 The straps of both levels are given in the following table. The VDD and
 VSS columns give the centre line of the first strap of each rail from the
-level's own origin, read from the routed DEFs of run r27, and for the
-top's M8 and M9 from that of run r34. The partition
-grid starts each pair with VSS and the top's grid with VDD.
+level's own origin, read from the routed DEFs of run r27, for the
+partitions' M6 from those of run r40, and for the top's M8 and M9 from that
+of run r34. The partition grid starts each pair with VSS and the top's grid
+with VDD.
 
 +-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
 | Level     | Layer  | Direction  | Width | Pitch | VDD   | VSS   | Use                         |
@@ -361,7 +367,7 @@ grid starts each pair with VSS and the top's grid with VDD.
 | partition | M5     | vertical   | 0.216 | 5.4   | 2.488 | 2.200 | straps, and short straps at |
 |           |        |            |       |       |       |       | rail ends by SRAM halos     |
 +-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
-| partition | M6     | horizontal | 0.288 | 5.4   | 0.897 | 0.513 | straps, which are the       |
+| partition | M6     | horizontal | 0.288 | 2.7   | 0.897 | 0.513 | straps, which are the       |
 |           |        |            |       |       |       |       | partition's supply pins     |
 +-----------+--------+------------+-------+-------+-------+-------+-----------------------------+
 | top       | M1, M2 | horizontal | 0.018 | 0.54  | rows  | rows  | rails of the top's cells    |
@@ -398,7 +404,7 @@ resistance, so they are given 10.0 ohm/um at their 0.04 um minimum width,
 which is M7's 0.401 ohm a square.
 
 The via arrays between the top's straps are given in the following table,
-counted in the final DEF of run r36. The cut pitches keep the arrays
+counted in the final DEF of run r40. The cut pitches keep the arrays
 inside the V6 to V8 spacing rules, which the default arrays break. The
 resistance of an array follows from the cut resistances that every drop
 analysis here uses, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
@@ -407,7 +413,7 @@ analysis here uses, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
 | Layers   | Overlap (um)  | Cut pitch | Cuts    | Array | Arrays, VDD     |
 |          |               | (um)      |         | (ohm) | and VSS         |
 +==========+===============+===========+=========+=======+=================+
-| M6 to M7 | 0.544 x 0.288 | 0.078     | 4 x 7   | 0.29  | 6,083 and 6,011 |
+| M6 to M7 | 0.544 x 0.288 | 0.078     | 4 x 7   | 0.29  | 9,803 and 9,700 |
 +----------+---------------+-----------+---------+-------+-----------------+
 | M7 to M8 | 0.544 x 1.5   | 0.078     | 19 x 7  | 0.062 | 6,292 and 6,224 |
 +----------+---------------+-----------+---------+-------+-----------------+
@@ -417,27 +423,45 @@ analysis here uses, 8.2 ohm for a V6 or V7 cut and 6.3 ohm for a V8 cut.
 8.3 Partition pins
 ------------------
 
-The M6 straps of a partition are its supply pins. The top's M7 straps run
-across every partition, and the top's grid places a V6 array at each
-crossing of an M7 strap with a pin of the same rail (``add_pdn_connect``
-from M6 to M7 for the partition cells). The crossings are given in the
-following table, counted in the final DEF of run r27, with each
-partition's current at the power of its own sign-off run of r27 (49.6 and
-50.2 mW).
+The M6 straps of a partition are its supply pins, 0.288 um wide, with one
+pair of VSS and VDD straps every 2.7 um, which is half the M5 pitch. The
+width is the widest that the kit's vias serve. M6 takes widths of 0.032,
+0.16, 0.288, 0.416 and 0.544 um, and the deck wants every V5 cut to span
+the whole width of the M6 strap above it (V5.M6.AUX.2). The kit's LEF
+builds such bar cuts for a 0.288 um strap alone (four bars of
+0.024 x 0.288 um on a 0.216 um M5 strap, two on the top's 0.12 um straps).
+A 0.544 um pin got arrays of 0.024 x 0.032 um cuts, which break that rule
+(run r39), so the pins got more metal by their pitch instead. The 0.096 um
+between the straps of a pair clears the 0.072 um that M6 asks beside a
+strap wider than 0.032 um, and the straps cover 21% of M6, which carries no
+signal in a partition.
+
+The top's M7 straps run across every partition, and the top's grid places
+a V6 array at each crossing of an M7 strap with a pin of the same rail
+(``add_pdn_connect`` from M6 to M7 for the partition cells). The crossings
+are given in the following table, counted in the final DEF of run r40,
+with each partition's current at the power of its own sign-off run of r40
+(28.7 and 29.4 mW).
 
 +----------------+-------------------+--------------+------------+-------------+
 | Partition      | Pins of each      | M7 straps    | V6 arrays, | Current per |
 |                | rail              | across, each | each rail  | array (mA)  |
 |                |                   | rail         |            |             |
 +================+===================+==============+============+=============+
-| nhr_part_south | 32, 80.0 um long  | 15           | 480        | 0.148       |
+| nhr_part_south | 63, 80.0 um long  | 15           | 945 (VDD), | 0.043       |
+|                |                   |              | 932 (VSS)  |             |
 +----------------+-------------------+--------------+------------+-------------+
-| nhr_part_west  | 15, 169.0 um long | 31           | 465        | 0.154       |
+| nhr_part_west  | 30, 169.0 um long | 31           | 930        | 0.045       |
 +----------------+-------------------+--------------+------------+-------------+
 
-From each crossing the current spreads along the pin and down the
-partition's M5 straps, so no cell of a partition lies more than 2.7 um in
-either direction from an array.
+The VSS count of the south partitions is a mean over the five. From each
+crossing the current spreads along the pin and down the partition's M5
+straps, so no cell of a partition lies more than 2.7 um in either
+direction from an array. Sign-off's drop check of the top draws each pin's
+current at the pin's midpoint instead, and feeds it over 1.7 and 3.7 um
+of the pin from the nearest arrays. With the pins at a 5.4 um pitch that
+check read 1.92% on VDD against the top's 1.8% share, and with the present
+pins 1.47% (runs r38 and r39).
 
 8.4 Short arm buffer bands
 --------------------------
@@ -485,15 +509,19 @@ shows, in mV at the typical corner's 0.70 V, which sign-off uses.
 +-------------------------------------+-------+--------------+---------------------+
 
 The top takes three quarters of the limit because its grid carries the
-whole block's 580 mA up to about 40 um from a bump, while a partition's
-grid carries only its own 71 mA, and no further than 2.7 um from a V6
-array.
+whole block's 340 mA up to about 40 um from a bump, while a partition's
+grid carries only its own 41 or 42 mA, and no further than 2.7 um from a
+V6 array (run r40).
 
 9.2 Hand estimate
 -----------------
 
 The drop from a bump to a partition pin was estimated by hand along the
-path from the pad through M9, M8 and M7 and the vias onto the pin. One
+path from the pad through M9, M8 and M7 and the vias onto the pin. The
+estimate and the flat analysis that it is compared with below were made at
+the power of run r27, which counted each SRAM's Liberty power besides its
+stated figure. Drop follows current, so at the power of run r40, 0.59 times
+that of r27, every drop of this section is about 0.59 times as large. One
 rail's M9 straps cover 1.5/5 of the width, so in y they act as a sheet of
 0.401 x 5 / 1.5 = 1.34 ohm a square. The M7 straps add 3.98 ohm a square in
 parallel (1.00 together), and M8 gives 1.34 ohm a square in x. The
@@ -551,81 +579,80 @@ is set by the spreading in M8 and M9.
 9.3 Results
 -----------
 
-The analyses of the final layout of run r36 are given in the following
-table, at the workload's power of 404.6 mW in the top's sign-off run of r36
+The analyses of the final layout of run r40 are given in the following
+table, at the workload's power of 238.1 mW in the top's sign-off run of r40
 and at 1.25 times it, at the typical corner. The flow's estimate was not
-run in r36, and its row is that of r23 on the layout of r21. The partitions
-count with the power of their own sign-off runs, and the 1.25 x columns are
-the first two times 1.25. Every SRAM is taken as read in every cycle, at
-2.0 mW for a 256-word SRAM and 1.2 mW for the 128 x 64, and the SRAMs have
+run in r40, and its row is that of r23 on the layout of r21, at the power
+of that time. The partitions count with the power of their own sign-off
+runs, and the 1.25 x columns are the first two times 1.25. Every SRAM is
+taken as read in every cycle, at 2.0 mW for a 256-word SRAM and 1.2 mW for
+the 128 x 64 in place of its Liberty power, and the SRAMs have
 typical-only views, so every figure here is an estimate.
 
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
 | Analysis                    | Run       | VDD   | VSS   | VDD at | VSS at | Limit       | State        |
 |                             |           |       |       | 1.25 x | 1.25 x |             |              |
 +=============================+===========+=======+=======+========+========+=============+==============+
-| South partition's own grid, | r36       | 0.27% | 0.30% | 0.34%  | 0.37%  | 0.6% share  | met          |
+| South partition's own grid, | r40       | 0.23% | 0.20% | 0.29%  | 0.24%  | 0.6% share  | met          |
 | sign-off ir check           |           |       |       |        |        |             |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| West partition's own grid,  | r36       | 0.43% | 0.46% | 0.54%  | 0.58%  | 0.6% share  | met          |
+| West partition's own grid,  | r40       | 0.42% | 0.45% | 0.53%  | 0.56%  | 0.6% share  | met          |
 | sign-off ir check           |           |       |       |        |        |             |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Top, sign-off ir check      | r36       | 3.29% | 2.93% | 4.11%  | 3.67%  | 1.8% share  | failed, tool |
-|                             |           |       |       |        |        |             | row          |
+| Top, sign-off ir check      | r40       | 1.47% | 1.34% | 1.83%  | 1.68%  | 1.8% share  | met          |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Top, flow estimate in       | r23,      | 3.46% | 2.97% | 4.33%  | 3.71%  | 1.8% share  | as sign-off  |
-| sign-off's model            | layout of |       |       |        |        |             |              |
+| IR sum script, worst        | r40       | 1.89% | 1.79% | 2.36%  | 2.24%  | 2.4%, 3% at | met          |
+| partition plus the top      |           |       |       |        |        | 1.25 x      |              |
++-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
+| Top, flow estimate in       | r23,      | 3.46% | 2.97% | 4.33%  | 3.71%  | 1.8% share  | old power,   |
+| sign-off's model            | layout of |       |       |        |        |             | old pins     |
 |                             | r21       |       |       |        |        |             |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Flat, top's own cells       | r36       | 1.08% | 1.34% | 1.35%  | 1.68%  | 1.8% share  | met          |
+| Flat, top's own cells       | r40       | 0.88% | 0.81% | 1.09%  | 1.01%  | 1.8% share  | met          |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Flat, partitions' cells,    | r36       | 1.39% | 1.59% | 1.74%  | 1.99%  | 2.4%, 3% at | met          |
+| Flat, partitions' cells,    | r40       | 1.00% | 1.08% | 1.25%  | 1.35%  | 2.4%, 3% at | met          |
 | both levels                 |           |       |       |        |        | 1.25 x      |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
 
 Sign-off's figure is not the grid's own. Its analysis puts a partition's
-current at the midpoint of each of the partition's M6 pin shapes. Each
-VDD pin of a west partition then draws about 4.5 mA into one node, fed
-over 1.7 and 3.7 um of the 0.288 um pin from the nearest V6 arrays, which
-alone costs about 7 mV and pulls the top's straps around it down. In the
-partition's own analysis the current of a pin passes into the partition
-through 35 via stacks along its length. Run r23 records the comparison,
-and the row ``nhr_top:ir`` in ``signoff/pending`` starts with ``tool:``.
-The flow's estimate (``make ir-nhr_top``, OpenROAD) uses the same model
-and agreed with sign-off within 1% on the layout of r21 (r23).
+current at the midpoint of each of the partition's M6 pin shapes, where
+the partition's own analysis lets the current of a pin pass into the
+partition through the via stacks along its length (run r23). The worst
+node of the top therefore lies at a midpoint of a west partition's pin.
+Up to r37 the sign-off figure also counted each SRAM's Liberty power, about
+3.0 mW, besides its stated figure, and read 3.29% on VDD and 2.93% on VSS
+(r36). With each SRAM at its stated figure alone it read 1.92% and 1.72%
+on the same layout (r38), and with the partition pins at half their pitch
+(section 8.3) 1.47% and 1.34% (r39, r40). The flow's estimate
+(``make ir-nhr_top``, OpenROAD) uses sign-off's model and agreed with it
+within 1% on the layout of r21 (r23).
 
-The flat analysis stands in for it (``make flat-ir-nhr_top``). It joins
-the top's and every partition's cells and supply wiring into one DEF, gives
-every cell the power of its own level's sign-off run, and feeds each rail
-at the 324 feed points alone. It fails where a rail exceeds 3% at 1.25
-times the power, or where the top's own cells exceed 1.8%. By it, both
-levels together stay within the specification's limit, and the top's own
-cells within the top's share. The IR sum script still adds sign-off's top
-figure to each partition's own and reads 4.64% on VDD and 4.24% on VSS at
-1.25 times the power (r36), so its row ``ir_sum`` in ``signoff/pending``
-follows the tool row.
+The flat analysis (``make flat-ir-nhr_top``) joins the top's and every
+partition's cells and supply wiring into one DEF, gives every cell the
+power of its own level's sign-off run, and feeds each rail at the 324 feed
+points alone. It fails where a rail exceeds 3% at 1.25 times the power, or
+where the top's own cells exceed 1.8%. The IR sum script adds sign-off's
+top figure to each partition's own. Both pass, and both sign-off checks
+pass at every level, so the specification's drop target is met by every
+analysis here, as estimates.
 
-The worst nodes of run r36 are given in the following table.
+The worst nodes of run r40 are given in the following table.
 
 +------------------------------+------+----------+--------------------------------------+------------------+
 | Analysis                     | Rail | Drop     | Node                                 | Location (um)    |
 +==============================+======+==========+======================================+==================+
-| Sign-off ir check            | VDD  | 23.0 mV  | g_west[7].u_part                     | (96.51, 420.009) |
+| Sign-off ir check            | VDD  | 10.3 mV  | g_west[7].u_part                     | (96.51, 421.359) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Sign-off ir check            | VSS  | 20.5 mV  | g_west[7].u_part                     | (96.51, 419.625) |
+| Sign-off ir check            | VSS  | 9.4 mV   | g_west[7].u_part                     | (96.51, 420.975) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, top's own cells        | VDD  | 7.56 mV  | output17234                          | (183.90, 445.77) |
+| Flat, top's own cells        | VDD  | 6.13 mV  | output16820                          | (183.84, 436.05) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, top's own cells        | VSS  | 9.41 mV  | PHY_EDGE_ROW_1657_1_1_Right_12006    | (9.94, 447.66)   |
+| Flat, top's own cells        | VSS  | 5.66 mV  | PHY_EDGE_ROW_1633_1_left_Right_11605 | (2.11, 441.18)   |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, partitions' cells      | VDD  | 9.73 mV  | p7_34565, pipe 7                     | (180.86, 438.28) |
+| Flat, partitions' cells      | VDD  | 7.02 mV  | p7_34542, pipe 7                     | (180.86, 438.28) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, partitions' cells      | VSS  | 11.13 mV | p7_160893, pipe 7                    | (16.00, 436.39)  |
+| Flat, partitions' cells      | VSS  | 7.58 mV  | p7_160599, pipe 7                    | (16.64, 436.93)  |
 +------------------------------+------+----------+--------------------------------------+------------------+
-
-In sign-off's voltage file of run r27 the top's own cells read up to
-14.9 mV (2.12%) on VDD, at (92.5, 465.2) um, next to the partition nodes
-that its model pulls down.
 
 9.4 Drop maps
 -------------
@@ -640,31 +667,31 @@ or ``DROP_MAP_SIGNOFF`` for the folder itself) and from the flat
 analysis.
 
 The following map is drawn from the VDD voltage file of sign-off's ir
-check in run r36.
+check in run r40.
 
 .. image:: images/nhr_top_drop_VDD.png
    :width: 640px
-   :alt: VDD drop of nhr_top in sign-off's ir check, run r36
+   :alt: VDD drop of nhr_top in sign-off's ir check, run r40
 
 The following map is drawn from the VSS voltage file of the same run.
 
 .. image:: images/nhr_top_drop_VSS.png
    :width: 640px
-   :alt: VSS drop of nhr_top in sign-off's ir check, run r36
+   :alt: VSS drop of nhr_top in sign-off's ir check, run r40
 
 The following map is drawn from the VDD voltage file of the flat analysis
-of run r36.
+of run r40.
 
 .. image:: images/nhr_top_flat_drop_VDD.png
    :width: 640px
-   :alt: VDD drop of the flat analysis, run r36
+   :alt: VDD drop of the flat analysis, run r40
 
 The following map is drawn from the VSS voltage file of the flat analysis
-of run r36.
+of run r40.
 
 .. image:: images/nhr_top_flat_drop_VSS.png
    :width: 640px
-   :alt: VSS drop of the flat analysis, run r36
+   :alt: VSS drop of the flat analysis, run r40
 
 9.5 Far end of the short arm
 ----------------------------
@@ -674,11 +701,12 @@ The last bump row of the short arm stands at y = 425 um and its pads end at
 7's partition reaches y = 461.5 um. The current of this band reaches the
 grid from one side only, so the last row's bumps carry the most current
 of any (section 8.1), and the top's worst cells of both rails lie there.
-In the flat analysis of run r36 the worst VSS cell, at (9.9, 447.7) um,
-reads 9.41 mV (1.34%) and stands 69 um from the nearest VSS bump. The
-worst VDD cell, at (183.9, 445.8) um, reads 7.56 mV (1.08%). The end of
-the long arm lies 24 um beyond its last bump column. There the cells of
-pipe 4 read at most 8.0 mV and the top's own cells 6.2 mV.
+In the flat analysis of run r40 the worst VSS cell of the top, at
+(2.1, 441.2) um, reads 5.66 mV (0.81%) and stands about 75 um from the
+nearest VSS bump. The worst VDD cell, at (183.8, 436.1) um, reads 6.13 mV
+(0.88%). The end of the long arm lies 24 um beyond its last bump column.
+There the cells of pipe 4 read at most 4.9 mV and the top's own cells
+4.0 mV.
 
 The grid has not been changed for this. The bump array is fixed by the
 package, so the remedy lies in the grid, with wider or denser M8 and M9
@@ -688,25 +716,26 @@ straps over the last 40 um of the short arm, as run r22 noted.
 ==========
 
 The top was last built from synthesis through routing, the change stage
-and the GDS in run r36, from an empty build folder at commit a43ab42 with
-the grid of r34 and the partition edge bands of r36, and with both
-partitions' views and netlists from their signed-off layouts. The figures are given in the following table. They rest
+and the GDS in run r40, from an empty build folder at commit e2d23c6 with
+the grid of r34, the partition edge bands of r36 and the partition pins of
+r39, and with both partitions' views and netlists from their signed-off
+layouts. The figures are given in the following table. They rest
 on abstracts of the partitions and on the flow's own extraction, and are
 estimates.
 
 +--------------------------------------------+------------------------------+
 | Figure                                     | Value                        |
 +============================================+==============================+
-| Top cells after synthesis                  | 4,168 (2,071 registers)      |
+| Top cells after synthesis                  | 4,169 (2,071 registers)      |
 +--------------------------------------------+------------------------------+
 | Port buffers                               | 2,730 inputs, 4,395 outputs  |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after placement    | +50.0 ps (TNS 0)             |
+| Setup WNS, slow corner, after placement    | +56.6 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after the tree     | +16.2 ps (TNS 0)             |
+| Setup WNS, slow corner, after the tree     | +17.9 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Hold buffers after the tree and on global  | 21 and 66                    |
-| routes, delay cells in the change stage    | 451                          |
+| Hold buffers after the tree and on global  | 2 and 65                     |
+| routes, delay cells in the change stage    | 902                          |
 +--------------------------------------------+------------------------------+
 | Global route overflow, final               | no edge over its adjusted    |
 |                                            | capacity, free tracks left   |
@@ -715,20 +744,20 @@ estimates.
 | Router violations, routing and change      | 0 and 0                      |
 | stage                                      |                              |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, final              | +8.7 ps (TNS 0)              |
+| Setup WNS, slow corner, final              | +16.7 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Hold WNS, final, slow and fast corner      | +22.3 ps and +5.8 ps         |
+| Hold WNS, final, slow and fast corner      | +31.8 ps and +2.8 ps         |
 +--------------------------------------------+------------------------------+
-| Utilization, final                         | 36.7%, 18,567 cells          |
+| Utilization, final                         | 36.8%, 19,010 cells          |
 +--------------------------------------------+------------------------------+
 
-The layout of r36 is shown in the following picture, drawn from the final
+The layout of r40 is shown in the following picture, drawn from the final
 DEF by ``make image-nhr_top``, with the partitions drawn as their
 abstracts.
 
 .. image:: images/nhr_top.png
    :width: 480px
-   :alt: routed nhr_top of run r36
+   :alt: routed nhr_top of run r40
 
 Three faults of the earlier rounds were mended. The partitions' abstracts
 blocked M1 to M6 from 0.023 um below to 0.023 um above their outlines, so
@@ -744,16 +773,19 @@ header pins. With the partition clock pins set between their port hold
 limits (section 6) and the repair mending only the ends that miss
 (section 7), it added 4 in run r18.
 
-On the layout of r36 the change stage's flat step (section 7) found 332
-pins under its 3 ps margin, which with the ends under 3 ps in the top's
-own timing gave 572 needs on the same 332 pins. Each pin takes the cells
-of its largest need, 451 delay cells in all, and none was left to the
-repair. 329 of the pins are descriptor inputs, and all lie in pipes 6 and
-7. Until r34 a pin that both timings named took a set of cells for each,
+On the layout of r40 the change stage's flat step (section 7) found 621
+pins under the 4 ps that it aims at, which with the ends under 3 ps in the
+top's own timing gave 1,154 needs on the same 621 pins. Each pin takes
+the cells of its largest need, 902 delay cells in all, and none was left
+to the repair. 612 of the pins are descriptor inputs of pipes 5, 6 and 7.
+The stage aims 1 ps past its 3 ps margin because its own cells and routing
+moved ends by up to 1.0 ps, and flat timing read +2.0 ps after it in r36
+and +2.9 ps on the trial build of r39, where it aimed at 3 ps. Flat
+timing reads +3.5 ps after it in r40. Until r34 a pin that both timings named took a set of cells for each,
 because one names it with escaped brackets and the other without (140 of
-465 pins in r27 to r33). In the top's whole sign-off run of r36 the worst
-setup slack on this layout is +7.6 ps (func and mbist, slow corner) and
-the worst hold slack +5.3 ps (fast corner).
+465 pins in r27 to r33). In the top's whole sign-off run of r40 the worst
+setup slack on this layout is +18.3 ps (func and mbist, slow corner) and
+the worst hold slack +4.2 ps (fast corner).
 
 11 Checks across the levels
 ===========================

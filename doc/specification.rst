@@ -483,7 +483,7 @@ Level      Layer    Width (um)  Pitch (um)  Use
 =========  =======  ==========  ==========  ====================================================
 partition  M1, M2   0.018       0.54        rails
 partition  M5       0.216       5.4         straps, and short straps at rail ends by SRAM halos
-partition  M6       0.288       5.4         straps, which are the partition's supply pins
+partition  M6       0.288       2.7         straps, which are the partition's supply pins
 top        M7       0.544       5.4         straps to the partitions' M6 pins
 top        M8, M9   1.5         5           straps fed under the bump pads
 =========  =======  ==========  ==========  ====================================================
@@ -493,8 +493,10 @@ the south partition had read 0.88% of drop on VDD (r08), with its peaks in
 rows beside the SRAM halos whose rails ended far from the nearest strap. The
 rail-end straps feed those rows, and the wider M5 straps give each via stack
 more cuts. In the west partition a rail-end strap is left out where a
-regular strap pair already crosses the rows. The top's own cells also have
-M1 and M2 rails and M5 and M6 straps.
+regular strap pair already crosses the rows. The M6 pins stand at half the
+M5 pitch from run r39 on. No V5 rule of the kit spans an M6 strap wider than
+0.288 um, so the pins got more metal by their pitch. The top's own cells also
+have M1 and M2 rails and M5 and M6 straps, at 5.4 um.
 
 The static drop must not exceed 3% per rail at 1.25 times the peak workload's
 power. Static drop is proportional to current, so the limit is 2.4% at the
@@ -505,59 +507,59 @@ stated.
 +--------------------------------------+-------+-----------+-------------------------------------------+
 | Path                                 | Share | At 0.63 V | Measured                                  |
 +======================================+=======+===========+===========================================+
-| bumps to partition supply pins (top) | 1.8%  | 11.3 mV   | 3.49% VDD, 2.97% VSS, sign-off ir check,  |
-|                                      |       |           | r27, failed, tool row                     |
+| bumps to partition supply pins (top) | 1.8%  | 11.3 mV   | 1.47% VDD, 1.34% VSS, sign-off ir check,  |
+|                                      |       |           | r40                                       |
 |                                      |       |           |                                           |
-|                                      |       |           | 1.09% VDD, 1.31% VSS at the top's own     |
-|                                      |       |           | cells, flat analysis, r27                 |
+|                                      |       |           | 0.88% VDD, 0.81% VSS at the top's own     |
+|                                      |       |           | cells, flat analysis, r40                 |
 +--------------------------------------+-------+-----------+-------------------------------------------+
-| partition supply pins to cells       | 0.6%  | 3.8 mV    | 0.27% VDD, 0.30% VSS, south, r27          |
+| partition supply pins to cells       | 0.6%  | 3.8 mV    | 0.23% VDD, 0.20% VSS, south, r40          |
 |                                      |       |           |                                           |
-|                                      |       |           | 0.43% VDD, 0.46% VSS, west, r27           |
+|                                      |       |           | 0.42% VDD, 0.45% VSS, west, r40           |
 +--------------------------------------+-------+-----------+-------------------------------------------+
-| sum                                  | 2.4%  | 15.1 mV   | 1.38% VDD, 1.57% VSS at the partitions'   |
-|                                      |       |           | cells, flat analysis, r27                 |
-+--------------------------------------+-------+-----------+-------------------------------------------+
-| sum at 1.25 times the power          | 3.0%  | 18.9 mV   | 1.72% VDD, 1.96% VSS, flat analysis, r27  |
+| sum                                  | 2.4%  | 15.1 mV   | 1.89% VDD, 1.79% VSS, IR sum script, r40  |
 |                                      |       |           |                                           |
-|                                      |       |           | 4.89% VDD, 4.28% VSS, IR sum script on    |
-|                                      |       |           | the sign-off reports of r27, failed,      |
-|                                      |       |           | follows the tool row                      |
+|                                      |       |           | 1.00% VDD, 1.08% VSS at the partitions'   |
+|                                      |       |           | cells, flat analysis, r40                 |
++--------------------------------------+-------+-----------+-------------------------------------------+
+| sum at 1.25 times the power          | 3.0%  | 18.9 mV   | 2.36% VDD, 2.24% VSS, IR sum script, r40  |
+|                                      |       |           |                                           |
+|                                      |       |           | 1.25% VDD, 1.35% VSS, flat analysis, r40  |
 +--------------------------------------+-------+-----------+-------------------------------------------+
 
 The top takes the larger share because its grid carries the whole block's
 current from the bumps, while a partition's grid carries only its own over
 short distances from its M6 pins. Every measured figure comes from the whole
-sign-off runs of r27 and the checks run after them. The top's sign-off figure
-misses the top's share, as it did on the layout of r21 (r22, r23). Sign-off's
-analysis puts a partition's current at the midpoint of each of the partition's
-M6 supply pin shapes, while in the partition's own analysis the current of a
-pin enters through the via stacks along its whole length. The row
-``nhr_top:ir`` in ``signoff/pending`` therefore starts with ``tool:``, as a
-limit of the tool's model.
+sign-off runs of r40 and the checks run after them, and each passes.
+Sign-off's analysis of the top puts a partition's current at the midpoint
+of each of the partition's M6 supply pin shapes, while in the partition's
+own analysis the current of a pin enters through the via stacks along its
+whole length. The top's worst node therefore lies at such a midpoint, and
+the partitions' pins stand at a 2.7 um pitch so that each carries half the
+current of a 5.4 um pitch (run r39).
 
-The flat analysis of both levels stands in for sign-off's figure. It joins
-the cells and supply wiring of the top and of every partition, gives every
-cell the power of its own level's sign-off run and feeds each rail at the
-bump feed points alone. By it the top's own cells stay within the top's
-share, and both levels together stay within the limit at 1.25 times the
-power (r27). The IR sum script adds sign-off's top figure to each
-partition's own, so its miss follows the tool's model, and its row
-``ir_sum`` in ``signoff/pending`` follows the row ``nhr_top:ir``. The
-analyses are compared in the Bremen-NHR top floorplan, section 9.3.
+The flat analysis of both levels joins the cells and supply wiring of the
+top and of every partition, gives every cell the power of its own level's
+sign-off run and feeds each rail at the bump feed points alone. The IR sum
+script adds sign-off's top figure to each partition's own. The analyses
+are compared in the Bremen-NHR top floorplan, section 9.3.
 
 The peak workload is every pipe resolving back-to-back tunneled packets with
 random keys, so every table, both next-hop banks included, is read in every
 cycle. For the IR analysis each 256-word SRAM counts as 2.0 mW and the
-128 x 64 SRAM as 1.2 mW on top of its Liberty power. That is 13.2 mW per
+128 x 64 SRAM as 1.2 mW in place of its Liberty power. That is 13.2 mW per
 partition and 105.6 mW in the block, and every figure that rests on them is
-an estimate. Sign-off puts the south partition at 49.6 mW and the west
-partition at 50.2 mW on this workload, and the block at 404.8 mW (r27).
-Every drop figure of this section rests on these powers. At the typical
-corner's 0.70 V, which the drop analyses use, 404.8 mW is 578.3 mA on each
-rail, or 16.1 mA for each VDD bump on average, so M8 and M9 need wide
-straps. The bumps of the short arm's last row carry the most, up to
-29.6 mA on VDD and 30.7 mA on VSS (flat analysis, r27).
+an estimate. Sign-off reads views of the SRAMs with the kit's Liberty power
+left out (``make sram-views``) and adds these figures, and so do the flat
+analysis and the partitions' drop estimate. Up to r37 the Liberty power of
+each SRAM, about 3.0 mW on the workload, was counted as well (run r38).
+Sign-off puts the south partition at 28.7 mW and the west partition at
+29.4 mW on this workload, 13.3 mW of it in the SRAMs with the switching of
+their read data nets, and the block at 238.1 mW (r40). Every drop figure of
+this section rests on these powers. At the typical corner's 0.70 V, which
+the drop analyses use, 238.1 mW is 340.1 mA on each rail, or 9.4 mA for each
+VDD bump on average. The bumps of the short arm's last row carry the most,
+up to 17.6 mA on VDD and 16.8 mA on VSS (flat analysis, r40).
 
 10 Test
 =======
@@ -681,32 +683,32 @@ in the sections above, and the measured values come from the runs named.
 ===========================  =================================  ========================  ==============================================
 Target                       Limit                              Design value              Measured
 ===========================  =================================  ========================  ==============================================
-Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +29.9 ps, west +14.6 ps, top +7.6 ps,
-                                                                                          flat +18.7 ps (r36)
-Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +3.6 ps, west +9.6 ps, top +5.3 ps,
-                                                                                          flat +2.0 ps (r36)
-Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r27 to r36)
-Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r27 to r36)
-Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  1.74% VDD, 1.99% VSS at 1.25 x, flat (r36),
-                                                                                          sign-off's top 3.29% VDD, 2.93% VSS open
-                                                                                          as a tool row (r36), section 9
-SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level, check passed (r36)
+Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +24.1 ps, west +4.6 ps, top +18.3 ps,
+                                                                                          flat +11.1 ps (r40)
+Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +5.3 ps, west +10.0 ps, top +4.2 ps,
+                                                                                          flat +3.5 ps (r40)
+Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r27 to r40)
+Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r27 to r40)
+Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  top 1.47% VDD, 1.34% VSS, sign-off; sum over
+                                                                                          both levels 2.36% at 1.25 x, IR sum script;
+                                                                                          1.35% at 1.25 x, flat (r40), section 9
+SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level, check passed (r40)
 Partition utilization        53% at RTL freeze                  53% placed                53.6% south, 53.8% west placed,
-                                                                                          check passed (r36)
-Channels between partitions  at most 12 um                      12 um                     widest 11.988 um, check passed (r36)
+                                                                                          check passed (r40)
+Channels between partitions  at most 12 um                      12 um                     widest 11.988 um, check passed (r40)
 Input delay at the top       470 ps                             445 ps left inside        not measured on its own
 Output delay at the top      377 ps                             538 ps left inside        not measured on its own
 ===========================  =================================  ========================  ==============================================
 
 Both partitions ended a whole sign-off run with SIGNOFF PASS in r27 and
-again in r30, r33, r35 and r36, each time built from an empty build folder,
-on the layouts of r15 (south) and r17 (west). The top's figures come from
-its layout of r36, with its M8 and M9 straps on the bump plan, one set of
+again in r30, r33, r35 and r36 on the layouts of r15 (south) and r17
+(west), and in r40 on the layouts with their M6 pins at a 2.7 um pitch,
+each time built from an empty build folder. The top's figures come from
+its layout of r40, with its M8 and M9 straps on the bump plan, one set of
 hold delay cells a pin and M2 and M3 bands along the partitions' edge rails
-(runs r34 to r36). Its whole sign-off run of r36 passed 28 checks, DRC, LVS
-and timing in every mode at every corner among them, and ended with
-SIGNOFF OPEN on the drop check alone, so the block is not signed off. The drop check stays open on its
-tool row, and the flat analysis of section 9 stands in for it. The DRC
+(runs r34 to r36), and with the partitions' pins of r39. Its whole
+sign-off run of r40 ended with SIGNOFF PASS, so every level is signed off,
+with every figure that rests on the SRAMs as an estimate. The DRC
 check found no marker beyond the rule classes that stock blocks break too,
 in the 611 of 3,055 windows that the deck ran. The markers of earlier runs
 (54,125 of the rule M5.AUX.3 and one of V5.M5.EN.1 in r22, the one of
@@ -715,8 +717,8 @@ of the top's grid, and both were mended (the sliver in r26). The pair of
 V2.S.2 in r35 came from a top via next to a partition's edge rail, and
 the routing bands of r36 mended it. Flat timing
 across the levels was run on the final netlists and extraction of all three
-levels (r27 to r36). The testbench reports the rate as lookups per pipe per
+levels (r27 to r40). The testbench reports the rate as lookups per pipe per
 cycle from the sustained workload and the latency from every run.
 Sign-off's gate-level simulation check read both on the top's final
 netlist, and ``make final-sim-nhr_top`` read them again with the final
-netlists of all three levels together (r27 to r36).
+netlists of all three levels together (r27 to r40).

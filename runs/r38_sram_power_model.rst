@@ -3,9 +3,9 @@
    r38_sram_power_model.rst : SRAM power at stated figures, drop judged again
    ===========================================================================
 
-=========================================================
+===========================================================
 r38 SRAM power at the stated figures, the drop judged again
-=========================================================
+===========================================================
 
 Sign-off adds each SRAM's stated read power (``[power.macro_mw]``) to the
 power that the SRAM's Liberty view gives. The kit's views give each SRAM

@@ -87,4 +87,9 @@ r38  nhr_top        ef5d3c9  drop check alone  --        --       --        --  
 r39  nhr_part_south 3e17f1a  sign-off, whole   +24.1     0        +5.3      0         0      13,526, trial, pins 2.7 um
 r39  nhr_part_west  3e17f1a  sign-off, whole   +4.6      0        +10.0     0         0      13,554, trial, pins 2.7 um
 r39  nhr_top        3e17f1a  drop check alone  --        --       --        --        --     171,988, VDD 1.47%
+r40  nhr_part_south e2d23c6  sign-off, whole   +24.1     0        +5.3      0         0      13,526, SIGNOFF PASS
+r40  nhr_part_west  e2d23c6  sign-off, whole   +4.6      0        +10.0     0         0      13,554, SIGNOFF PASS
+r40  nhr_top        e2d23c6  sign-off, whole   +18.3     0        +4.2      0         0      171,988, SIGNOFF PASS
+r40  nhr_part_south e2d23c6  sign-off, release +24.1     0        +5.3      0         0      13,526, SIGNOFF PASS
+r40  nhr_part_west  e2d23c6  sign-off, release +4.6      0        +10.0     0         0      13,554, SIGNOFF PASS
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

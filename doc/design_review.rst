@@ -124,8 +124,8 @@ The findings are listed in the following table.
      - The ECMP multiply (about 90 ps of estimated slack), the SRAMs' 50 ps hold and the IR estimate close only with care.
      - minor
      - A carry-save multiplier, hold delay on the configuration and BIST legs, wide M8 and M9 straps fed under each pad.
-     - ``make flat-timing-nhr_top``, sign-off timing and ``make flat-ir-nhr_top`` (r27), IR sum script, failed on
-       sign-off's tool row (r27)
+     - ``make flat-timing-nhr_top``, sign-off timing, sign-off's ir check, ``make flat-ir-nhr_top`` and the IR sum
+       script, all passed (r40)
    * - C1
      - The packet editor could not tell from a header word how long the prefix is or whether it holds the inner MAC.
      - serious

@@ -18,15 +18,12 @@ editor. Its eight partitions are hardened inside it, five of
 a 943 ps clock at the slow corner, with the ports and timing of the
 Bremen-NHR interface specification.
 
-Both partitions are signed off. Their layouts are those of runs r15
-(south) and r17 (west), and both ended a whole sign-off run with SIGNOFF
-PASS again in r36. The top's layout is that of r36, built from an empty
-build folder at commit a43ab42. Its whole sign-off run of r36 passed 28
-checks and ended with SIGNOFF OPEN on the static drop check, which stays
-open on its tool row, so the macro as a whole is not signed off. The DRC
-check found no marker beyond the rule classes that stock blocks break too,
-in the 611 of 3,055 windows that the deck ran. Section 10 lists what is
-open.
+Every level is signed off. The layouts are those of run r40, built from
+an empty build folder at commit e2d23c6, and the whole sign-off run of each
+level ended with SIGNOFF PASS, as did each level's release run on the same
+build. The DRC check found no marker beyond the rule classes that stock
+blocks break too, in the 611 of 3,055 windows that the deck ran. Section 10
+lists what stays unchecked.
 
 The corners named in these notes are given in the following table.
 
@@ -198,21 +195,21 @@ hold limits of its partition's descriptor inputs and header outputs, as
 the Bremen-NHR top floorplan, section 6, describes. The arrival of the
 rising edge at each pin is given in the following table, as the mean of
 the early and late arrival with the derates, in ps from the ``clk`` port.
-It was read by ``make handoff`` on the final netlist and extraction of r36
+It was read by ``make handoff`` on the final netlist and extraction of r40
 with the partitions' Liberty views (``build/handoff/nhr_top/clock_pins.rpt``).
 
 =====================  ======  ======  =======
 Pin                    slow    fast    typical
 =====================  ======  ======  =======
-``g_south[0].u_part``  350.4   218.7   266.1
-``g_south[1].u_part``  356.1   219.4   268.8
-``g_south[2].u_part``  353.8   218.0   267.1
-``g_south[3].u_part``  331.4   209.2   253.0
-``g_south[4].u_part``  333.8   211.6   255.3
-``g_west[5].u_part``   354.8   221.1   269.6
-``g_west[6].u_part``   360.8   226.5   274.9
-``g_west[7].u_part``   374.1   239.0   287.9
-spread                 42.7    29.8    34.9
+``g_south[0].u_part``  354.6   211.7   263.4
+``g_south[1].u_part``  347.0   207.1   257.1
+``g_south[2].u_part``  342.1   206.0   254.5
+``g_south[3].u_part``  326.7   199.3   244.9
+``g_south[4].u_part``  302.4   191.1   230.8
+``g_west[5].u_part``   393.7   237.3   294.5
+``g_west[6].u_part``   370.6   223.7   277.3
+``g_west[7].u_part``   377.4   228.6   282.9
+spread                 91.3    46.2    63.7
 =====================  ======  ======  =======
 
 4.3 Latency and skew at the registers
@@ -221,31 +218,28 @@ spread                 42.7    29.8    34.9
 Behind its ``clk`` pin each partition has a tree of its own. The latency
 from the port of each level to its registers is given in the following
 table, as the mean and the range over all registers of the clock, in ps.
-All figures come from the sign-off runs of r27, and the partitions' are
-the same as in r21 and r36. The top's rows belong to its layout of r27.
-On the layout of r36 sign-off's clocks check puts the mean arrival at the
-top's ``clk`` port registers at 611, 373 and 459 ps (slow, fast, typical)
-with 3.8 ps of port skew, and at its ``tck`` port registers at 339, 214
-and 259 ps with 28.9 ps. Port skew is the largest distance of a register on a
-port path from the mean at the worst corner, which sign-off holds to 5% of
-the clock's period.
+All figures come from the release runs of r40, which read the same layouts
+as the whole runs of r40 (clock arrival of every register in the timer's
+results of mode ``func``). Port skew is the largest distance of a register
+on a port path from the mean at the worst corner, which sign-off holds to
+5% of the clock's period.
 
 ==============  =========  =====================  =====================  =====================  =========
 Level, clock    Registers  slow, mean (range)     fast, mean (range)     typical, mean (range)  Port skew
 ==============  =========  =====================  =====================  =====================  =========
-south, ``clk``  6,019      210.8 (196.3 - 235.7)  132.1 (122.9 - 147.2)  160.4 (149.8 - 179.0)  24.9
-west, ``clk``   6,019      251.4 (243.2 - 264.5)  153.0 (145.5 - 165.6)  188.2 (181.6 - 200.8)  12.8
-top, ``clk``    1,994      618.2 (564.3 - 635.7)  377.1 (344.1 - 391.8)  464.6 (425.0 - 480.7)  14.0
-top, ``tck``    77         341.4 (310.6 - 354.5)  214.7 (190.0 - 228.8)  260.7 (233.2 - 274.4)  30.8
+south, ``clk``  6,019      211.3 (196.6 - 236.3)  132.3 (123.2 - 147.5)  160.7 (149.5 - 179.4)  25.0
+west, ``clk``   6,019      251.8 (243.0 - 265.6)  153.1 (145.0 - 166.6)  188.4 (182.2 - 201.7)  13.8
+top, ``clk``    1,994      584.4 (580.1 - 591.8)  353.9 (349.6 - 362.4)  437.1 (432.8 - 445.5)  7.4
+top, ``tck``    77         348.3 (330.7 - 375.2)  219.3 (209.4 - 242.1)  266.1 (253.3 - 290.6)  11.2
 ==============  =========  =====================  =====================  =====================  =========
 
 A partition register sees ``clk`` at the sum of its pin's arrival in
-section 4.2 and its partition's own latency. With the pin arrivals of r36
+section 4.2 and its partition's own latency. With the pin arrivals of r40
 and the partitions' mean latencies, the mean arrival at the registers of a
-partition lies between 542 and 626 ps from the ``clk`` port at the slow
-corner, 341 and 392 ps at the fast corner and 413 and 476 ps at the
-typical one, and that of the top's port registers is 611, 373 and 459 ps
-(r36).
+partition lies between 514 and 646 ps from the ``clk`` port at the slow
+corner, 323 and 390 ps at the fast corner and 392 and 483 ps at the
+typical one, and that of the top's ``clk`` registers is 584, 354 and
+437 ps (r40).
 These are the block's insertion delays for the chip's clock tree. The tree
 of ``tck`` stays in the elbow.
 
@@ -438,28 +432,25 @@ views are given in the following table.
 ============================  ===================================================  ==============  ==========================
 File                          Holds                                                Corner          Run
 ============================  ===================================================  ==============  ==========================
-``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r36, layouts r15 and r17
-``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r36, layouts r15 and r17
-``PART.v``                    final netlist, scan chains stitched                  all             r36, layouts r15 and r17
-``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r36, layouts r15 and r17
-``PART_MODE.sdc``             the mode's constraints, flattened                    all             r36, layouts r15 and r17
-``nhr_top.gds``               the top with both partitions merged in               none            r36
-``nhr_top.v``                 final netlist, partitions as instances               all             r36
-``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r36
-``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r36
-``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r36
+``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r40
+``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r40
+``PART.v``                    final netlist, scan chains stitched                  all             r40
+``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r40
+``PART_MODE.sdc``             the mode's constraints, flattened                    all             r40
+``nhr_top.gds``               the top with both partitions merged in               none            r40
+``nhr_top.v``                 final netlist, partitions as instances               all             r40
+``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r40
+``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r40
+``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r40
 ============================  ===================================================  ==============  ==========================
 
 PART stands for ``nhr_part_south`` or ``nhr_part_west``, CORNER for
 ``slow``, ``fast`` or ``typical`` and MODE for ``func``, ``shift`` or
-``mbist``. Every view was written by ``make handoff`` in run r27, and
-again on the build of run r36 at commit a43ab42 (1 minute 19 seconds,
-every SDC and GDS check passed). The partitions' layouts are those of r15
-(south) and r17 (west), which r27, r30, r33, r35 and r36 built again from
-the sources and signed off again. The abstract and the
-three Liberty files of each partition are committed in ``views/``
-(``make handoff-views`` copies them there), and those of r27, r33 and r36
-are equal to them byte for byte, as the rebuilt check of both partitions' runs
+``mbist``. Every view was written by ``make handoff`` on the build of run
+r40 at commit e2d23c6 (55 seconds, every SDC and GDS check passed). The
+abstract and the three Liberty files of each partition are committed in
+``views/`` (``make handoff-views`` copies them there), and those of r40 are
+equal to them byte for byte, as the rebuilt check of both partitions' runs
 found. Sign-off's rebuilt check holds the committed views equal to the copies
 that ``make handoff`` takes from the current layout. ``make abstract-PART``
 writes these copies too, so that a whole sign-off run finds them.
@@ -475,8 +466,8 @@ to 291.5 ps fast and 304.3 to 503.6 ps slow (r32).
 
 The Liberty views hold no port drivers or loads, which the level above
 supplies. The SRAMs are empty cells in every GDS and must be filled with
-the memories' own layouts at chip level. The top's GDS of r36 comes from
-the mended GDS merge. In the top's whole sign-off run of r36 the DRC deck
+the memories' own layouts at chip level. The top's GDS of r40 comes from
+the mended GDS merge. In the top's whole sign-off run of r40 the DRC deck
 found no marker on it beyond the rule classes that stock blocks break too,
 in the 611 of its 3,055 windows that it ran.
 
@@ -513,7 +504,8 @@ Figure                                Reason it is an estimate
 all timing through an SRAM            the SRAMs have a typical view only, used at every corner and
                                       derated by 10%
 power and static drop                 each SRAM counts with the power that the specification gives
-                                      for the peak workload, not a characterized figure
+                                      for the peak workload in place of its Liberty power, not a
+                                      characterized figure
 extracted wires at slow and fast      one extraction with the kit's only rules serves every corner
 clock arrival at partition pins       read on the top's netlist with the partitions as Liberty
                                       views, not flat
@@ -525,23 +517,9 @@ SRAM layout                           empty cells, no layout in the kit
 10 Open items
 =============
 
-The open rows of ``signoff/pending`` are given in the following table,
-with the figures of r36. The README compares the targets with the
+``signoff/pending`` holds no row, and every level passed its whole and its
+release sign-off run in r40. The README compares the targets with the
 measured figures.
-
-===============  =============================================================
-Row              Open
-===============  =============================================================
-``nhr_top:ir``   sign-off's drop 3.29% on VDD and 2.93% on VSS against 1.8%,
-                 at 404.6 mW. The row is a limit of the tool's partition
-                 current model. The flat analysis of both levels that stands
-                 in reads 1.39% on VDD and 1.59% on VSS at the partitions'
-                 cells and 1.08% and 1.34% at the top's own.
-``ir_sum``       the sum over both levels at 1.25 times the power, 4.64% on
-                 VDD and 4.24% on VSS against 3%. It adds sign-off's top
-                 figure and follows the row ``nhr_top:ir``. The flat
-                 analysis reads 1.74% and 1.99% at 1.25 times the power.
-===============  =============================================================
 
 Only scan shift is simulated. No capture constraints or ATPG patterns
 exist.

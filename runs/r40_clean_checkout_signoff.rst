@@ -78,6 +78,18 @@ last clean-checkout run r36.
 | Top's delay cells for hold        | 451                  | 902                  |
 +-----------------------------------+----------------------+----------------------+
 
+The release runs (``--release``) then ran on the same build, one at a
+time, and passed at every level::
+
+   SIGNOFF PASS nhr_part_south: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS nhr_part_west: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS nhr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make handoff`` on the same build passed every SDC and GDS check in
+55 seconds and left ``views/`` unchanged. The register latencies of the
+integration notes, section 4.3, were read from the timer results of the
+release runs and equal those of the whole runs.
+
 The top's change stage placed 902 delay cells on the 621 pins that flat
 timing put under 4 ps, against 451 under 3 ps in r36. The rows of
 ``signoff/pending`` were removed in commit 3e17f1a, and nothing failed

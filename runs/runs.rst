@@ -93,4 +93,5 @@ r40  nhr_top        e2d23c6  sign-off, whole   +18.3     0        +4.2      0   
 r40  nhr_part_south e2d23c6  sign-off, release +24.1     0        +5.3      0         0      13,526, SIGNOFF PASS
 r40  nhr_part_west  e2d23c6  sign-off, release +4.6      0        +10.0     0         0      13,554, SIGNOFF PASS
 r40  nhr_top        e2d23c6  sign-off, release +18.3     0        +4.2      0         0      171,988, SIGNOFF PASS
+r41  nhr_top        e2d23c6  DRC, seed 2       --        --       --        --        0      171,988, second sample
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

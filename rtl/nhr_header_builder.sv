@@ -21,7 +21,6 @@ module nhr_header_builder (
   input  logic [7:0]   ttl,
   input  logic [31:0]  dip,
   input  logic [23:0]  vni,
-  input  logic [7:0]   vrf,
   input  logic         geneve,
   input  logic [47:0]  inner_mac,
   input  logic         inner_mac_rewrite,
@@ -118,7 +117,6 @@ module nhr_header_builder (
   logic [13:0] flow_bits11_q;
   logic [15:0] udp_port11_q;
   logic [23:0] vni11_q;
-  logic [7:0]  vrf11_q;
   logic        geneve11_q;
   logic [63:0] option11_q;
   logic [47:0] inner_mac11_q;
@@ -153,7 +151,6 @@ module nhr_header_builder (
     flow_bits11_q     <= flow_bits;
     udp_port11_q      <= template_entry[47:32];
     vni11_q           <= vni;
-    vrf11_q           <= vrf;
     geneve11_q        <= geneve;
     option11_q        <= template_entry[111:48];
     inner_mac11_q     <= inner_mac;
@@ -181,11 +178,14 @@ module nhr_header_builder (
     fold_twice = fold_once[15:0] + 16'(fold_once[16]);
     checksum   = ~fold_twice;
 
+    // The tunnel header's last byte is reserved and sent as 0. Geneve's C
+    // flag follows the critical bit of the option type (option byte 2).
     head = {dmac11_q, smac11_q, 16'h0800,
             8'h45, dscp11_q, 2'b00, ip_length11_q, 16'h0000, 16'h4000,
             ttl11_q, 8'd17, checksum, sip11_q, dip11_q,
             2'b11, flow_bits11_q, udp_port11_q, udp_length11_q, 16'h0000,
-            geneve11_q ? 32'h0200_6558 : 32'h0800_0000, vni11_q, vrf11_q};
+            geneve11_q ? {8'h02, 1'b0, option11_q[47], 6'd0, 16'h6558} : 32'h0800_0000,
+            vni11_q, 8'h00};
 
     if (geneve11_q)
       tail = {option11_q, rewrite11_q ? inner_mac11_q : 48'd0};

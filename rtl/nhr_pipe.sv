@@ -286,7 +286,6 @@ module nhr_pipe (
   // Lookup results, each registered one edge after its table's address edge
   typedef struct packed {
     logic [23:0] vni;
-    logic [7:0]  vrf;
     logic        geneve;
     logic [47:0] inner_mac;
     logic        inner_mac_rewrite;
@@ -317,7 +316,6 @@ module nhr_pipe (
                     :                              EXC_NONE;
 
     overlay_q[5]   <= '{vni:               vni_rdata[23:0],
-                        vrf:               vni_rdata[31:24],
                         geneve:            vni_rdata[32],
                         inner_mac:         next_hop_rdata[47:0],
                         inner_mac_rewrite: next_hop_rdata[56]};
@@ -407,7 +405,6 @@ module nhr_pipe (
     .ttl               (endpoint_q[10].ttl),
     .dip               (endpoint_q[10].dip),
     .vni               (overlay_q[10].vni),
-    .vrf               (overlay_q[10].vrf),
     .geneve            (overlay_q[10].geneve),
     .inner_mac         (overlay_q[10].inner_mac),
     .inner_mac_rewrite (overlay_q[10].inner_mac_rewrite),

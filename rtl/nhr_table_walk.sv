@@ -83,9 +83,12 @@ module nhr_table_walk (
   // ---------------------------------------------------------------------------
 
   // Each pin is one AND-OR of the lookup, command and test legs, with the
-  // lookup leg enabled only when neither registered select is set.
+  // lookup leg enabled only when neither registered select is set. A command
+  // slot passes every pipe, so the command leg is masked while the test leg
+  // selects; otherwise its address and data would be ORed into the test's.
   logic [7:0]  lookup_addr [7];
   logic [6:0]  lookup_select;
+  logic [6:0]  command_select;
   logic [7:0]  pin_addr    [7];
   logic [63:0] pin_wdata   [7];
   logic [6:0]  pin_ce;
@@ -103,17 +106,18 @@ module nhr_table_walk (
     lookup_addr[REWRITE]   = {1'b0, member_rdata[62:56]};
 
     for (int k = 0; k < 7; k++) begin
-      lookup_select[k] = !(cfg_select[k] || test_select);
-      pin_addr[k]      = ({8{lookup_select[k]}} & lookup_addr[k])
-                       | ({8{cfg_select[k]}}    & cfg_addr)
-                       | ({8{test_select}}      & test_addr);
-      pin_wdata[k]     = ({64{cfg_select[k]}}   & cfg_data)
-                       | ({64{test_select}}     & {64{bist_active && bist_bit}});
-      pin_ce[k]        = (lookup_select[k] && lookup_read[k])
-                       || cfg_select[k]
-                       || (test_select && test_read[k]);
-      pin_we[k]        = (cfg_select[k] && cfg_write[k])
-                       || (test_select && test_write && test_read[k]);
+      lookup_select[k]  = !(cfg_select[k] || test_select);
+      command_select[k] = cfg_select[k] && !test_select;
+      pin_addr[k]       = ({8{lookup_select[k]}}  & lookup_addr[k])
+                        | ({8{command_select[k]}} & cfg_addr)
+                        | ({8{test_select}}       & test_addr);
+      pin_wdata[k]      = ({64{command_select[k]}} & cfg_data)
+                        | ({64{test_select}}       & {64{bist_active && bist_bit}});
+      pin_ce[k]         = (lookup_select[k] && lookup_read[k])
+                        || command_select[k]
+                        || (test_select && test_read[k]);
+      pin_we[k]         = (command_select[k] && cfg_write[k])
+                        || (test_select && test_write && test_read[k]);
     end
   end
 

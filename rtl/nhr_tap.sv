@@ -98,7 +98,9 @@ module nhr_tap
     end
   end
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The instruction and BIST control update on the falling edge in their
+  // Update and Test-Logic-Reset states, as IEEE 1149.1 asks.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= INSTR_BYPASS;
     end else if (state == TEST_LOGIC_RESET) begin
@@ -158,7 +160,7 @@ module nhr_tap
   end
 
   // BIST control, cleared by trst_n alone and kept through Test-Logic-Reset
-  always_ff @(posedge tck or negedge trst_n) begin
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       bist_ctrl <= '0;
     end else if ((state == UPDATE_DR) && select_ctrl) begin

@@ -140,9 +140,11 @@ module nhr_top
   logic [PIPES-1:0]                     bist_ctrl;
   logic [PIPES-1:0]                     bist_start;
   logic [PIPES-1:0]                     bist_done;
-  logic [PIPES-1:0]                     bist_done_sync;
   logic [PIPES-1:0]                     bist_fail;
   logic [PIPES-1:0][MEM_CODE_WIDTH-1:0] bist_fail_mem;
+  logic [PIPES-1:0]                     bist_done_sync;
+  logic [PIPES-1:0]                     bist_fail_sync;
+  logic [PIPES-1:0][MEM_CODE_WIDTH-1:0] bist_fail_mem_sync;
 
   nhr_tap u_tap (
     .tck           (tck),
@@ -152,17 +154,21 @@ module nhr_top
     .tdo           (tdo),
     .bist_ctrl     (bist_ctrl),
     .bist_done     (bist_done_sync),
-    .bist_fail     (bist_fail),
-    .bist_fail_mem (bist_fail_mem)
+    .bist_fail     (bist_fail_sync),
+    .bist_fail_mem (bist_fail_mem_sync)
   );
 
   nhr_bist_ctrl u_bist_ctrl (
-    .clk        (clk),
-    .tck        (tck),
-    .ctrl       (bist_ctrl),
-    .bist_start (bist_start),
-    .part_done  (bist_done),
-    .done_sync  (bist_done_sync)
+    .clk           (clk),
+    .tck           (tck),
+    .ctrl          (bist_ctrl),
+    .bist_start    (bist_start),
+    .part_done     (bist_done),
+    .part_fail     (bist_fail),
+    .part_fail_mem (bist_fail_mem),
+    .done_sync     (bist_done_sync),
+    .fail_sync     (bist_fail_sync),
+    .fail_mem_sync (bist_fail_mem_sync)
   );
 
   // ==========================================================================

@@ -85,20 +85,14 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_tap.bist_ctrl"]
-reason = "BIST start bits, written by the test access port at Update-DR and held through the run, enter clk through the two-stage synchronizer u_bist_ctrl.u_start_sync"
+reason = "BIST start bits, written by the test access port at the falling tck edge in Update-DR and held through the run, enter clk through the two-stage synchronizer u_bist_ctrl.u_start_sync"
 
 # clk to tck
 [[crossing]]
 scheme = "synchroniser"
-from   = ["g_south[*].u_part.bist_done", "g_west[*].u_part.bist_done"]
-reason = "each partition's BIST done bit enters tck through the two-stage synchronizer u_bist_ctrl.u_done_sync"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["g_south[*].u_part.bist_fail", "g_south[*].u_part.bist_fail_mem",
-          "g_west[*].u_part.bist_fail", "g_west[*].u_part.bist_fail_mem"]
-to     = ["u_tap.dr_shift"]
-reason = "a pipe's fail and failing-memory bits are held from the end of its run and captured at Capture-DR only under its synchronized done bit"
+from   = ["g_south[*].u_part.bist_done", "g_south[*].u_part.bist_fail", "g_south[*].u_part.bist_fail_mem",
+          "g_west[*].u_part.bist_done", "g_west[*].u_part.bist_fail", "g_west[*].u_part.bist_fail_mem"]
+reason = "each partition's BIST done, fail and failing-memory bits enter tck through the two-stage synchronizer u_bist_ctrl.u_status_sync. They change together at the end of a run and at rst_n, and the test access port reads a pipe's bits from u_bist_ctrl.status_held_q, which takes them only when two successive synchronized samples agree, so a capture never mixes an old and a new result"
 
 # Test reset
 [[crossing]]

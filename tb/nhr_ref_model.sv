@@ -479,8 +479,13 @@ package nhr_ref_model;
             mask[111:0] = '0;
         end else if (code == TBL_COUNTER)
           reply[15:0] = counter[target];
-        else
+        else begin
           reply[63:0] = read_table(target, code, addr);
+
+          // A pipe under BIST or its clear pass answers with undefined data
+          if (!pipe_ready(target, edge_index))
+            mask[112:0] = '0;
+        end
       end
 
       if (status == ST_WRITE) begin
@@ -488,8 +493,9 @@ package nhr_ref_model;
           template_entry[addr] = data;
           template_known[addr] = 1;
         end else
+          // A pipe under BIST or its clear pass keeps its tables as the test leaves them
           for (int p = 0; p < pipes; p++)
-            if (pipe_field[3] || p == target)
+            if ((pipe_field[3] || p == target) && pipe_ready(p, edge_index))
               write_table(p, code, addr, data);
       end
 
@@ -618,13 +624,14 @@ package nhr_ref_model;
       put_bytes(16'(udp_length), 2);
       put_bytes(16'h0000, 2);
 
-      // VXLAN or Geneve
+      // VXLAN or Geneve, the reserved byte after the VNI at 0; Geneve's C flag is the
+      // critical bit of the option type, option byte 2 (template bit 95)
       if (geneve)
-        put_bytes(32'h0200_6558, 4);
+        put_bytes({8'h02, 1'b0, tunnel[95], 6'h00, 16'h6558}, 4);
       else
         put_bytes(32'h0800_0000, 4);
       put_bytes(vni_entry[23:0], 3);
-      put_bytes(vni_entry[31:24], 1);
+      put_bytes(8'h00, 1);
       if (geneve)
         put_bytes(tunnel[111:48], 8);
 

@@ -18,6 +18,7 @@ module nhr_tb;
   localparam real WATCHDOG_NS  = 150_000.0;
   localparam int  WINDOW       = 1024;
   localparam int  REPORT_LIMIT = 20;
+  localparam int  START_SLACK  = 16;
 
   localparam bit [MAX_PIPES-1:0] ALL_PIPES   = MAX_PIPES'((1 << PIPES) - 1);
   localparam bit [MAX_PIPES-1:0] OTHER_PIPES = ALL_PIPES & ~MAX_PIPES'(1);
@@ -71,8 +72,15 @@ module nhr_tb;
     end
   end
 
+  // tck_hold stops tck low from its next falling edge; it restarts on the same grid
+  bit tck_hold = 0;
+
   initial
-    forever #(TCK_HALF_NS) tck = ~tck;
+    forever begin
+      #(TCK_HALF_NS);
+      if (!tck_hold || tck)
+        tck = ~tck;
+    end
 
   initial begin
     #(WATCHDOG_NS);
@@ -352,6 +360,11 @@ module nhr_tb;
   longint window_good  = 0;
   bit     tap_busy     = 0;
 
+  // Descriptors sampled in [start_from, start_to) on a pipe whose BIST run starts then
+  // may still be taken, and their header words have undefined contents
+  longint start_from [MAX_PIPES] = '{default: 0};
+  longint start_to   [MAX_PIPES] = '{default: 0};
+
   // ===========================================================================
   // Monitor and driver
   // ===========================================================================
@@ -387,6 +400,9 @@ module nhr_tb;
       expect_word = model.expected(edge_index, p);
       seen_valid  = hdr_valid[p];
       seen        = hdr_data[p*HDR_BITS +: HDR_BITS];
+      if (seen_valid === 1'b1 && !expect_word.valid && edge_index - LATENCY >= start_from[p] &&
+          edge_index - LATENCY < start_to[p])
+        continue;
       if (seen_valid !== expect_word.valid ||
           (seen & expect_word.mask) !== (expect_word.data & expect_word.mask))
         report_mismatch(edge_index, p, expect_word, seen_valid, seen);
@@ -609,6 +625,46 @@ module nhr_tb;
     while (tap_busy)
       traffic(1, mask);
   endtask
+
+  // Test reset, then Run-Test/Idle, with traffic on mask meanwhile
+  task automatic tap_restart(bit [MAX_PIPES-1:0] mask);
+    logic unused;
+    tap_busy = 1;
+    fork
+      begin
+        trst_n = 0;
+        #(TCK_HALF_NS);
+        trst_n = 1;
+        tap_step(0, 0, unused);
+        tap_busy = 0;
+      end
+      run_during_tap(mask);
+    join
+  endtask
+
+  // From Run-Test/Idle to Exit1-DR, shifting value into BIST_CTRL and checking what it held
+  task automatic tap_ctrl_shift(bit [7:0] value, bit [7:0] previous);
+    logic [63:0] seen;
+    logic        unused;
+    tap_step(1, 0, unused);
+    tap_step(0, 0, unused);
+    tap_step(0, 0, unused);
+    seen = '0;
+    for (int i = 0; i < 8; i++)
+      tap_step(i == 7, value[i], seen[i]);
+    tap_expect("BIST_CTRL", seen, 64'(previous));
+  endtask
+
+  // Tells the model that the pipes in mask start BIST from the next edge, give or take
+  // the start's synchronizer
+  function automatic void bist_started(bit [MAX_PIPES-1:0] mask);
+    model.bist_start(mask, scan_mode);
+    for (int p = 0; p < MAX_PIPES; p++)
+      if (mask[p]) begin
+        start_from[p] = driven_edge + 1;
+        start_to[p]   = driven_edge + 1 + START_SLACK;
+      end
+  endfunction
 
   // ===========================================================================
   // Tests
@@ -901,6 +957,11 @@ module nhr_tb;
       read_entry(TBL_COUNTER, 4'(p), 0);
     traffic(16, ALL_PIPES);
     ecmp_carries();
+
+    // Reserved byte and C flag of the tunnel header
+    tunnel_entries();
+    tunnel_reserved();
+    geneve_critical();
   endtask
 
   // Hash bit 0 moves the member only through a carry out of the low 16 bits of
@@ -950,6 +1011,70 @@ module nhr_tb;
     traffic(16, ALL_PIPES);
   endtask
 
+  // Entries at address 100 and up for the tunnel header's bytes 1 and 7: VNI 100 VXLAN
+  // and 101 Geneve, both with vrf 0x52, and 102 Geneve with vrf 0; next hop 100 leads
+  // to template 2, whose option type 0xDF is critical, and 101 to template 3, whose
+  // type 0x5F is not. The rewrite has vid 0 and no next hop appends its MAC, so the
+  // tunnel header starts at prefix byte 42.
+  task automatic tunnel_entries();
+    bit [63:0] entry;
+    write_entry(TBL_REWRITE, 4'b1000, 100,
+                stimulus.with_noise(TBL_REWRITE, {1'b1, 3'(random.next32()), 12'd0,
+                                                  48'(random.next64())}));
+    write_entry(TBL_MEMBER, 4'b1000, 100,
+                stimulus.with_noise(TBL_MEMBER, {1'b1, 7'd100, 56'(random.next64())}));
+    write_entry(TBL_GROUP, 4'b1000, 100, {1'b1, 15'h0, 8'd1, 8'd100});
+    for (int i = 0; i < 2; i++) begin
+      entry = random.next64();
+      entry[63] = 1'b1;
+      entry[56:54] = 3'(2 + i);
+      entry[39:32] = 8'd100;
+      write_entry(TBL_ENDPOINT, 4'b1000, 100 + i, stimulus.with_noise(TBL_ENDPOINT, entry));
+      entry = random.next64();
+      entry[63] = 1'b1;
+      entry[56] = 1'b0;
+      entry[55:48] = 8'(100 + i);
+      write_entry(TBL_NEXTHOP0, 4'b1000, 100 + i, stimulus.with_noise(TBL_NEXTHOP0, entry));
+    end
+    write_entry(TBL_TEMPLATE, 4'd0, 2, {1'b1, 32'h0102_DF01, random.next32(),
+                                        48'(random.next64())});
+    write_entry(TBL_TEMPLATE, 4'd0, 3, {1'b1, 32'h0102_5F01, random.next32(),
+                                        48'(random.next64())});
+    write_entry(TBL_VNI, 4'b1000, 100,
+                stimulus.with_noise(TBL_VNI, {1'b1, 1'b0, 8'h52, 24'h12_3456}));
+    write_entry(TBL_VNI, 4'b1000, 101,
+                stimulus.with_noise(TBL_VNI, {1'b1, 1'b1, 8'h52, 24'h12_3456}));
+    write_entry(TBL_VNI, 4'b1000, 102,
+                stimulus.with_noise(TBL_VNI, {1'b1, 1'b1, 8'h00, 24'h12_3456}));
+  endtask
+
+  // One slot of lookups on every pipe through bridge domain bd and next hop nhi
+  task automatic tunnel_lookups(int bd, int nhi);
+    stimulus.lookups(ALL_PIPES);
+    for (int p = 0; p < PIPES; p++)
+      steer(p, bd, nhi, random.range(46, 9216));
+    cycle();
+  endtask
+
+  // The reserved byte after the VNI is sent as 0 in both headers, while the VNI map
+  // still stores the vrf and reads it back
+  task automatic tunnel_reserved();
+    tunnel_lookups(100, 100);
+    tunnel_lookups(100, 101);
+    tunnel_lookups(101, 101);
+    read_entry(TBL_VNI, 4'(random.range(0, PIPES - 1)), 100);
+    read_entry(TBL_VNI, 4'(random.range(0, PIPES - 1)), 101);
+  endtask
+
+  // Geneve's C flag, bit 6 of header byte 1, is set when the option type has its
+  // critical bit
+  task automatic geneve_critical();
+    tunnel_lookups(102, 100);
+    tunnel_lookups(102, 101);
+    tunnel_lookups(102, 100);
+    traffic(LATENCY, ALL_PIPES);
+  endtask
+
   task automatic test_collision();
     bit [MAX_PIPES-1:0] mask;
     int                 target;
@@ -993,6 +1118,96 @@ module nhr_tb;
     end
     read_entry(TBL_TEMPLATE, 4'd0, 2);
     traffic(16, ALL_PIPES);
+
+    // Commands against a pipe's BIST run and clear pass
+    bist_commands();
+  endtask
+
+  // Next edge to be driven, with traffic on mask up to it
+  task automatic traffic_to(longint edge_index, bit [MAX_PIPES-1:0] mask);
+    while (driven_edge + 1 < edge_index)
+      traffic(1, mask);
+  endtask
+
+  // Commands while pipes 1 and 5 run BIST and then the clear pass, with traffic stopped on
+  // them: the commands must leave both pipes' tables to the test leg and still reach every
+  // other pipe, and template writes still reach their copies. Edges count from the update
+  // of BIST_CTRL; the run starts a few edges from it, its March run lasts 2,560 edges and
+  // the clear pass 256 more, two edges after that.
+  task automatic bist_commands();
+    bit [MAX_PIPES-1:0] tested = MAX_PIPES'(8'h22);
+    bit [MAX_PIPES-1:0] others = ALL_PIPES & ~tested;
+    int_queue_t         clear_edges  = '{2600, 2618, 2640, 2680, 2720, 2760};
+    int_queue_t         clear_addrs  = '{0, 12, 12, 0, 0, 0};
+    bit [112:0]         entry;
+    desc_t              packets [$];
+    longint             update = -1;
+    int                 tpl = random.range(0, TEMPLATES - 1);
+
+    traffic(LATENCY + 2, others);
+    model.bist_start(tested, scan_mode);
+    tap_busy = 1;
+    fork
+      begin
+        tap_reset();
+        tap_bist_ctrl(tested, 8'h00);
+        update = driven_edge;
+        bist_wait_done(tested);
+        tap_busy = 0;
+      end
+      begin
+        while (update < 0)
+          traffic(1, others);
+
+        // In the March run: ten writes to pipe 0 alone, a read of pipe 1, a template write
+        for (int i = 0; i < 10; i++) begin
+          traffic_to(update + 200 + 220 * i, others);
+          send_slot(stimulus.packet(2'd1, i % TABLES, 4'd0, random.range(0, 127),
+                                    stimulus.table_data(i % TABLES, 1)), others);
+        end
+        traffic_to(update + 2300, others);
+        send_slot(stimulus.packet(2'd0, TBL_ENDPOINT, 4'd1, 12, '0), others);
+        traffic_to(update + 2400, others);
+        send_slot(stimulus.packet(2'd1, TBL_TEMPLATE, 4'(random.range(0, 15)), tpl,
+                                  stimulus.random_template(1)), others);
+
+        // In the clear pass: valid VNI map entries written to every pipe, at address 0,
+        // which an OR with the clear pass's address would send to the address being
+        // cleared, and at address 12 at the edges at which the clear pass writes address
+        // 76 if BIST_CTRL takes its value at the falling or at the rising edge in Update-DR
+        foreach (clear_edges[i]) begin
+          traffic_to(update + clear_edges[i], others);
+          entry = stimulus.table_data(TBL_VNI, 1);
+          send_slot(stimulus.packet(2'd1, TBL_VNI, 4'b1000, clear_addrs[i], entry), others);
+        end
+        run_during_tap(others);
+      end
+    join
+    traffic(300, others);
+    model.bist_ready(tested, driven_edge + 1);
+
+    // The writes reached every other pipe and neither tested one
+    read_entry(TBL_VNI, 4'd1, 12);
+    read_entry(TBL_VNI, 4'd1, 76);
+    read_entry(TBL_VNI, 4'd5, 76);
+    read_entry(TBL_VNI, 4'd0, 12);
+    read_entry(TBL_VNI, 4'(PIPES - 1), 0);
+
+    // Every VNI map entry of the tested pipes is still clear
+    for (int bd = 0; bd < 256; bd++) begin
+      stimulus.lookups(ALL_PIPES);
+      steer(1, bd, random.range(0, 511), -1);
+      steer(5, bd, random.range(0, 511), -1);
+      cycle();
+    end
+
+    // A chain through the template written in the run, in every pipe
+    stimulus.new_chain(4, tpl);
+    stimulus.chain_writes(packets);
+    foreach (packets[i])
+      if (packets[i][5:2] != 4'(TBL_TEMPLATE))
+        config_op(packets[i]);
+    traffic(64, ALL_PIPES);
   endtask
 
   task automatic test_reset();
@@ -1099,6 +1314,72 @@ module nhr_tb;
           traffic(CFG_SPACING, ALL_PIPES);
     join
     traffic(32, ALL_PIPES);
+
+    // BIST_CTRL written at the falling edge in Update-DR
+    bist_ctrl_update();
+  endtask
+
+  // BIST_CTRL takes its value at the falling tck edge in Update-DR (IEEE 1149.1). Pipe 2
+  // is written through Pause-DR with tck then stopped low for 500 core cycles, in which
+  // pipe 2 gets a descriptor in every slot and must drop them once its run starts. Pipes
+  // 3 and 4 are then written in turn with trst_n asserted 6 and 18 core cycles after the
+  // falling edge, before the rising edge that leaves Update-DR, and must run all the same.
+  task automatic bist_ctrl_update();
+    bit [MAX_PIPES-1:0] held       = MAX_PIPES'(1 << 2);
+    bit [MAX_PIPES-1:0] tested     = MAX_PIPES'(7 << 2);
+    int_queue_t         reset_pipe = '{3, 4};
+    int_queue_t         reset_wait = '{6, 18};
+    bit [MAX_PIPES-1:0] feed       = '0;
+    bit [7:0]           previous   = 8'h00;
+    logic [63:0]        seen;
+    logic               unused;
+
+    traffic(LATENCY + 2, ALL_PIPES & ~tested);
+    tap_busy = 1;
+    fork
+      begin
+        tap_scan(1, 4, 64'(IR_BIST_CTRL), seen);
+
+        // Pipe 2, with tck stopped after the falling edge in Update-DR
+        tap_ctrl_shift(held, previous);
+        tap_step(0, 0, unused);
+        tap_step(1, 0, unused);
+        tap_step(1, 0, unused);
+        @(negedge tck);
+        tck_hold = 1;
+        tms = 0;
+        bist_started(held);
+        feed = held;
+        #(500 * period_ns);
+        feed = '0;
+        tck_hold = 0;
+        @(posedge tck);
+        previous = held;
+
+        // Pipes 3 and 4, with the test reset before the next rising edge
+        foreach (reset_pipe[i]) begin
+          if (i > 0)
+            tap_scan(1, 4, 64'(IR_BIST_CTRL), seen);
+          tap_ctrl_shift(8'(1 << reset_pipe[i]), previous);
+          tap_step(1, 0, unused);
+          @(negedge tck);
+          bist_started(MAX_PIPES'(1 << reset_pipe[i]));
+          #(reset_wait[i] * period_ns);
+          trst_n = 0;
+          #(TCK_HALF_NS / 2);
+          trst_n = 1;
+          tap_step(0, 0, unused);
+          previous = 8'h00;
+        end
+        bist_wait_done(tested);
+        tap_busy = 0;
+      end
+      while (tap_busy)
+        traffic(1, (ALL_PIPES & ~tested) | feed);
+    join
+    traffic(300, ALL_PIPES & ~tested);
+    model.bist_ready(tested, driven_edge + 1);
+    traffic(64, ALL_PIPES);
   endtask
 
   // Memory test of the pipes in mask, with traffic stopped
@@ -1210,8 +1491,11 @@ module nhr_tb;
         read_entry(code, 4'(p), (p == 0) ? 0 : stimulus.chain_address(code));
     configure_baseline(3, -1);
     traffic(64, ALL_PIPES);
-    if (with_fault)
+    if (with_fault) begin
+      // Status captured across a core reset
+      bist_status_reset();
       return;
+    end
 
     // Second run, its start bits left at 1 across a core reset
     bist_run(ALL_PIPES, 0);
@@ -1237,6 +1521,73 @@ module nhr_tb;
     join
     configure_baseline(3, -1);
     traffic(64, ALL_PIPES);
+  endtask
+
+  // One capture of BIST_STATUS against the clear of done, fail and mem by rst_n. With the
+  // port in Run-Test/Idle, tck stops low; it restarts with rising edges R1 to Select-DR,
+  // R2 to Capture-DR and R3, the capture, 40 ns apart, and the core edge n+3 that clears
+  // the results falls offset core cycles after R1. Each pipe's field must read its old
+  // result or 0, never a done without its fail.
+  task automatic bist_status_across_reset(int offset);
+    bit   [39:0] result = model.bist_status();
+    logic [63:0] seen;
+    logic        unused;
+    realtime     r1 = -1.0;
+    tap_busy = 1;
+    fork
+      begin
+        @(negedge tck);
+        tck_hold = 1;
+        tms = 1;
+        r1 = $realtime + 12 * TCK_HALF_NS;
+        #(11.5 * TCK_HALF_NS);
+        tck_hold = 0;
+        @(posedge tck);
+        if ($realtime != r1) begin
+          errors++;
+          $display("tck rose at %0t, not at R1", $time);
+        end
+        tap_step(0, 0, unused);
+        tap_step(0, 0, unused);
+        seen = '0;
+        for (int i = 0; i < 40; i++)
+          tap_step(i == 39, 0, seen[i]);
+        tap_step(1, 0, unused);
+        tap_step(0, 0, unused);
+        tap_busy = 0;
+      end
+      begin
+        // rst_n sampled low at edge n; edge n+3 lies four periods after the next negedge
+        while (r1 < 0.0)
+          traffic(1, ALL_PIPES);
+        while ($realtime + low_ns + 4 * period_ns < r1 + offset * period_ns)
+          traffic(1, ALL_PIPES);
+        core_reset(3, ALL_PIPES);
+        run_during_tap(ALL_PIPES);
+      end
+    join
+    $display("INFO status capture %0d cycles after R1: %h, before the reset %h", offset,
+             seen[39:0], result);
+    for (int p = 0; p < MAX_PIPES; p++)
+      if (seen[5*p +: 5] !== result[5*p +: 5] && seen[5*p +: 5] !== 5'b0) begin
+        errors++;
+        $display("BIST_STATUS pipe %0d captured %b across the reset, expected %b or 0", p,
+                 seen[5*p +: 5], result[5*p +: 5]);
+      end
+    wait_ready(ALL_PIPES);
+  endtask
+
+  // The clear by rst_n at two offsets inside the capture's three edges, each after a run
+  // whose results the status has shown
+  task automatic bist_status_reset();
+    int_queue_t offsets = '{20, 64};
+    foreach (offsets[i]) begin
+      if (i > 0) begin
+        tap_restart(ALL_PIPES);
+        bist_run(ALL_PIPES, 0);
+      end
+      bist_status_across_reset(offsets[i]);
+    end
   endtask
 
   // The bypass registers take each SRAM's write-data pins, and the engine drives
@@ -1281,6 +1632,49 @@ module nhr_tb;
   endtask
 
   // ===========================================================================
+  // Single steps
+  // ===========================================================================
+
+  // Each new step of the tests above alone, from power-up
+
+  task automatic test_reserved_byte();
+    start_core();
+    tunnel_entries();
+    tunnel_reserved();
+  endtask
+
+  task automatic test_critical_flag();
+    start_core();
+    tunnel_entries();
+    geneve_critical();
+  endtask
+
+  task automatic test_bist_command();
+    start_core();
+    bist_commands();
+  endtask
+
+  task automatic test_ctrl_update();
+    start_core();
+    tap_restart(ALL_PIPES);
+    bist_ctrl_update();
+  endtask
+
+  task automatic test_status_reset();
+    string pattern;
+    if (!$value$plusargs("sram_fault=%s", pattern)) begin
+      errors++;
+      $display("status_reset needs +sram_fault");
+      return;
+    end
+    mark_faults(pattern);
+    start_core();
+    tap_restart(ALL_PIPES);
+    bist_run(ALL_PIPES, 0);
+    bist_status_reset();
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -1313,6 +1707,11 @@ module nhr_tb;
       "bist":          test_bist(0);
       "bist_fault":    test_bist(1);
       "scan":          test_scan();
+      "reserved_byte": test_reserved_byte();
+      "critical_flag": test_critical_flag();
+      "bist_command":  test_bist_command();
+      "ctrl_update":   test_ctrl_update();
+      "status_reset":  test_status_reset();
       default: begin
         errors++;
         $display("unknown test %s", test_name);

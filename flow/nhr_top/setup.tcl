@@ -75,14 +75,15 @@ set hold_margin  -0.001
 # belong to the partitions.
 set scan_chains {32 33}
 
-# The registers on tck, those of the test access port and the synchronizer
-# of the BIST done bits, stay out of the chains, which shift on clk alone.
+# The registers on tck, those of the test access port and the synchronizers
+# and held copies of the BIST status bits, stay out of the chains, which
+# shift on clk alone.
 # Most of the port's registers reset on trst_n asynchronously and have no
 # scan twin, and the port is tested through its own pins. The first stage
 # of the BIST start synchronizer stays out too: stitched by location, a
 # chain ended on it, and its output then reached the scan port besides the
 # second stage.
-set scan_exempt {u_tap.* u_bist_ctrl.u_done_sync.* u_bist_ctrl.u_start_sync.meta_q*}
+set scan_exempt {u_tap.* u_bist_ctrl.u_status_sync.* u_bist_ctrl.status_* u_bist_ctrl.u_start_sync.meta_q*}
 
 # --------------------------------------------------------------------------
 # Fill

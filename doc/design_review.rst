@@ -20,7 +20,9 @@ Bremen-NHR block specification describes the result. Later changes to the
 architecture get the same review.
 
 Rows R1 to R15 are the findings of that review. Rows C1 to C3 are further
-cases that the Bremen-NHR interface specification settles. Every row names
+cases that the Bremen-NHR interface specification settles. Rows D1 and D2
+are faults of the design's own fixes, shown by failing cases after release
+1.2, whose fixes change the architecture. Every row names
 the testbench run (``nhr_tb +test=NAME``) or the flow check that covers it,
 and, where a run records it, the run in which it last passed. Every
 testbench run named with r27 passed on the RTL and on the synthesized and
@@ -96,8 +98,8 @@ The findings are listed in the following table.
    * - R10
      - A descriptor on pipe 3 in a write's slot won the SRAM port, so pipe 3 lost the write while the reply said done.
      - serious
-     - In a configuration slot every pipe's pin mux selects the command, the colliding descriptor gives an exception and
-       is counted, and a read names one pipe.
+     - In a configuration slot every pipe's pin mux selects the command (but in a pipe under BIST, row D1), the colliding
+       descriptor gives an exception and is counted, and a read names one pipe.
      - ``nhr_tb +test=collision`` (r27)
    * - R11
      - Geneve with its option, a VLAN tag and the inner MAC needs a 68-byte prefix, and the 512-bit bus carries 64.
@@ -112,8 +114,8 @@ The findings are listed in the following table.
    * - R13
      - Length overflow, a read of a pipe at or above ``PIPES``, BIST under traffic and status before done were undefined.
      - minor
-     - An exception, an error reply, BIST only with traffic stopped and ending in the clear pass, status captured under
-       done.
+     - An exception, an error reply, BIST only with traffic stopped and ending in the clear pass, status read 0 until
+       done (row D2).
      - ``nhr_tb +test=exceptions``, ``nhr_tb +test=config``, ``nhr_tb +test=bist`` (r27)
    * - R14
      - Choosing ``PIPES`` by the nearest cell count can drop a pipe on a 7% error in the cell estimate.
@@ -141,3 +143,18 @@ The findings are listed in the following table.
      - minor
      - The spacing counts from the last issued packet, so the packets at 0 and 14 are issued and the one at 7 is refused.
      - ``nhr_tb +test=spacing``, packets at 0, 7 and 14 slots (r27)
+   * - D1
+     - Pipe 5 runs BIST while pipe 0 takes configuration writes: every issued command selects the command leg of every
+       pipe's pin mux, so its address and data are ORed into the March test's, and pipe 5 reports a false fail. In a
+       clear pass a write to address 12 lands at 12 OR 76.
+     - serious
+     - The command leg is masked while the test leg (BIST or the clear pass) selects. Commands leave such a pipe's
+       tables alone, and template writes still reach its local copy.
+     - ``nhr_tb +test=collision`` (step bist_command)
+   * - D2
+     - A BIST_STATUS capture across ``rst_n`` read done 1 and fail 0 for a failing pipe, because fail and mem crossed
+       raw under a synchronized done that lagged their clear by two ``tck`` edges.
+     - serious
+     - Done, fail and mem cross together through synchronizers, and the status register takes a pipe's bits only when
+       two successive samples agree.
+     - ``nhr_tb +test=bist_fault`` (step status_reset)

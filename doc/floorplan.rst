@@ -173,9 +173,9 @@ cross the arm.
 
 Every flop of the top on ``clk`` becomes its scan twin after the
 floorplan and is stitched by location into chains 32 and 33 after the
-first placement, 993 flops each. The 77 registers on ``tck``, those of the
-test access port and the synchronizer of the BIST done bits, stay out of
-the chains, so that the chains shift on ``clk`` alone. Seventeen of them
+first placement, 993 flops each. The 221 registers on ``tck``, those of
+the test access port and the synchronizers and held copies of the BIST
+status bits, stay out of the chains, so that the chains shift on ``clk`` alone. Seventeen of them
 reset on ``trst_n`` asynchronously, for which the kit has no scan flop.
 The port is tested through its own pins.
 

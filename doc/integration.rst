@@ -184,7 +184,10 @@ mbist  943 ps          0            0              40 ns
 =====  ==============  ===========  =============  ===========
 
 The only paths between ``clk`` and ``tck`` run through synchronizers at the
-elbow and are bounded to one core period, 943 ps, with no hold check.
+elbow and are bounded to one core period, 943 ps, with no hold check. The
+BIST status bits of each pipe cross together, and the test access port takes
+a new value only once two successive samples agree, as the Bremen-NHR block
+specification, section 7.1, describes.
 
 4.2 Latency at the partition clock pins
 ---------------------------------------
@@ -360,9 +363,9 @@ Chains               Count  Flops per chain        Inverting
 ===================  =====  =====================  =========
 
 The chains hold 50,138 scan flops. One load of a partition chain takes
-about 15 us at the 10 ns shift clock. The 77 registers of the top on
-``tck``, those of the test access port and the BIST done synchronizer,
-stay out of the chains, and so do the eight first stages of the BIST start
+about 15 us at the 10 ns shift clock. The 221 registers of the top on
+``tck``, those of the test access port and the synchronizers and held
+copies of the BIST status bits, stay out of the chains, and so do the eight first stages of the BIST start
 synchronizer. The test access port is tested through its own pins.
 
 7.3 Test access port
@@ -379,7 +382,8 @@ code selects BYPASS.
 Code    Instruction  Length  Data register
 ======  ===========  ======  =====================================================
 0b1111  BYPASS       1       bypass
-0b0010  BIST_CTRL    8       bit p starts BIST in pipe p, written at Update-DR
+0b0010  BIST_CTRL    8       bit p starts BIST in pipe p, written at the falling
+                             edge of ``tck`` in Update-DR
 0b0011  BIST_STATUS  40      bits 5p+4 to 5p of pipe p: mem[2:0], fail, done,
                              captured at Capture-DR
 ======  ===========  ======  =====================================================
@@ -388,8 +392,8 @@ Code    Instruction  Length  Data register
 ---------------
 
 A BIST run tests a pipe's seven SRAMs in parallel with March C-, ten
-operations a word, about 2,560 cycles for a 256-word memory. A run is made
-as follows.
+operations a word, and its length is given in the Bremen-NHR interface
+specification, section 10.2. A run is made as follows.
 
 1. Stop traffic on the pipes to be tested. Descriptors in flight when BIST
    starts give header words with undefined contents.

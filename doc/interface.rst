@@ -175,7 +175,8 @@ The VNI map entry is given in the following table.
 +=======+=======+==============================================+
 | 23:0  | vni   | VXLAN or Geneve network identifier           |
 +-------+-------+----------------------------------------------+
-| 31:24 | vrf   | VRF, sent in byte 7 of the tunnel header     |
+| 31:24 | vrf   | VRF, stored and read back, with no effect on |
+|       |       | lookups or headers                           |
 +-------+-------+----------------------------------------------+
 | 32    | tt    | tunnel type: 0 VXLAN, 1 Geneve               |
 +-------+-------+----------------------------------------------+
@@ -272,6 +273,7 @@ The tunnel template is given in the following table.
 Table 8 has one register per pipe at address 0: bits 15:0 count the valid
 descriptors that arrived on that pipe in a configuration slot (section
 8.3). It saturates at 65,535, is cleared by ``rst_n`` and is read only.
+Pipe 0's counter reads 0.
 
 6 Header word format
 ====================
@@ -304,9 +306,16 @@ the prefix length are 0. Multi-byte fields are big-endian.
    protocol 17; header checksum; template sip; endpoint dip.
 3. UDP, 8 bytes: source port {2'b11, hash[29:16]}; template udp; UDP
    length; checksum 0.
-4. VXLAN (tt 0), 8 bytes: 0x08, 0x00, 0x00, 0x00, vni (3 bytes), vrf.
-   Geneve (tt 1), 16 bytes: 0x02, 0x00, 0x65, 0x58, vni (3 bytes), vrf,
-   then the 8 bytes of the template option.
+4. VXLAN (tt 0), 8 bytes: 0x08, 0x00, 0x00, 0x00, vni (3 bytes), 0x00.
+   Geneve (tt 1), 16 bytes: 0x02, flags, 0x65, 0x58, vni (3 bytes), 0x00,
+   then the 8 bytes of the template option. The flags byte is 0x40 (the C
+   flag, critical options present) when bit 7 of the option's type byte
+   (option byte 2, template bit 95) is 1, and 0x00 otherwise, following
+   "Geneve: Generic Network Virtualization Encapsulation", sections 3.4 and
+   3.5. In both headers the byte after the VNI is the reserved field of
+   that document, section 3.4, and of "Virtual eXtensible Local Area
+   Network (VXLAN): A Framework for Overlaying Virtualized Layer 2 Networks
+   over Layer 3 Networks", section 5, and is sent as 0.
 5. If the next-hop rwi bit is set, the next-hop imac (6 bytes). The packet
    editor writes it over the inner frame's destination MAC.
 
@@ -407,9 +416,10 @@ A pipe enables each SRAM only at the edges at which it uses it. The chip
 enable of a table is 1 at that table's address edge (section 5) of a slot
 whose descriptor the pipe accepted, and of the slot of every issued
 command, in which every pipe reads every table and writes the one that the
-command names. It is also 1 throughout the clear pass (section 9.1) and
-the BIST run (section 10.2). At every other edge it is 0, so a pipe with
-no traffic, no command, no clear pass and no BIST enables no SRAM.
+command names, unless the pipe runs BIST or its clear pass (section 8.2).
+It is also 1 throughout the clear pass (section 9.1) and the BIST run
+(section 10.2). At every other edge it is 0, so a pipe with no traffic, no
+command, no clear pass and no BIST enables no SRAM.
 
 8 Configuration
 ===============
@@ -457,6 +467,10 @@ sees, in every pipe, for every table and for templates. A read returns the
 entry as it stands after every write issued before it and before any
 write issued after it. The master template copy at the top changes at edge
 t+12, the edge at which template reads are answered from it.
+
+While a pipe runs BIST or its clear pass, commands leave its seven tables
+alone. A table write does not reach them, and a read of them returns
+undefined data. Template writes still reach the pipe's local copy.
 
 8.3 Descriptors in a configuration slot
 ---------------------------------------
@@ -510,7 +524,8 @@ reset value at edge n+3 and at each edge while it stays in reset. Output
 give no header word, and configuration packets among them have no effect
 that is guaranteed and no reply. The tables keep their contents until the
 clear pass. Every template's valid bit is cleared, at the top and in every
-pipe, and the counters are cleared.
+pipe, and the other 112 bits keep their values, which a template read
+returns. The counters are cleared.
 
 Let m be the first edge at which ``rst_n`` is sampled high again. From edge
 m+3 each pipe writes zeros to every entry of its seven tables, one address
@@ -533,10 +548,12 @@ way completes.
 ---------------------
 
 The test access port follows IEEE 1149.1, with a 4-bit instruction
-register that captures 0b0001 and holds BYPASS after a test reset. ``tdo``
-is 0 outside the Shift-IR and Shift-DR states, since the port has no output
-enable. The instructions are given in the following
-table. Every other code selects BYPASS.
+register that captures 0b0001. The instruction is latched at the falling
+edge of ``tck`` in Update-IR and set to BYPASS in Test-Logic-Reset and,
+asynchronously, by ``trst_n``. ``tdo`` is 0 outside the Shift-IR and
+Shift-DR states, since the port has no output enable, and ``trst_n`` sets
+it to 0 at once. The instructions are given in the following table. Every
+other code selects BYPASS.
 
 +--------+--------------+--------+----------------------------------------------+
 | Code   | Instruction  | Length | Data register                                |
@@ -549,19 +566,21 @@ table. Every other code selects BYPASS.
 +--------+--------------+--------+----------------------------------------------+
 
 Data registers shift from ``tdi`` toward ``tdo`` least significant bit
-first. BIST_CTRL is written at Update-DR and cleared by ``trst_n``.
-BIST_STATUS is captured at Capture-DR. A pipe's fail and mem bits are
-captured only while its synchronized done bit is 1 and read 0 otherwise.
-Pipes at or above PIPES read 0.
+first. BIST_CTRL is written at the falling edge of ``tck`` in Update-DR
+and cleared by ``trst_n`` alone. Test-Logic-Reset reached through ``tms``
+keeps it. BIST_STATUS is captured at Capture-DR, and a pipe's fail and mem
+bits read 0 while its done bit reads 0. In BIST_CTRL and BIST_STATUS, the
+bits of pipes at or above PIPES read 0.
 
 10.2 BIST run
 -------------
 
 A pipe starts BIST when its start bit, after synchronization, rises from 0
 to 1. After ``rst_n`` the bit must be seen at 0 before a rise counts, so a
-start bit left at 1 from an earlier run does not start another. BIST must
-be started with traffic stopped; descriptors in flight when it starts give
-a header word whose contents are undefined.
+start bit left at 1 from an earlier run does not start another. A rise
+while the core is in reset does not count. BIST must be started with
+traffic stopped; descriptors in flight when it starts give a header word
+whose contents are undefined.
 
 The run tests the seven SRAMs in parallel with March C- (ascending w0;
 ascending r0 w1; ascending r1 w0; descending r0 w1; descending r1 w0;
@@ -569,11 +588,14 @@ r0), with all-zero and all-one words. When it ends, done is set, fail is
 set if any read differed, and mem gives the lowest table code of a failing
 SRAM. The pipe then runs the clear pass of section 9.1 and becomes ready
 256 cycles later. Descriptors are dropped from the start of BIST until
-then. done, fail and mem hold until the next start or ``rst_n``, and a
-start clears them. A rise of the start bit while BIST runs is ignored. A
-rise during the clear pass starts BIST, and the clear pass runs again after
-it. A ``rst_n`` during a run stops it, and the clear pass follows the reset
-as usual.
+then. A run drops the descriptors of 2,818 consecutive edges, 2,562 up to
+and including the edge that sets done and 256 of the clear pass. done,
+fail and mem hold until the next start or ``rst_n``, and a start clears
+them. A capture that overlaps the clear by ``rst_n`` shows either the old
+result or 0. A rise of the start bit while BIST runs is ignored. A rise
+during the clear pass starts BIST, and the clear pass runs again after it.
+A ``rst_n`` during a run stops it, and the clear pass follows the reset as
+usual.
 
 10.3 Scan mode
 --------------

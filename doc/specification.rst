@@ -133,7 +133,10 @@ that rests on them is an estimate. Read data appear 218 ps after the clock
 (240 ps derated). Address, data and enables need 50 ps of setup and 50 ps of
 hold, and every pin sits on the macro's left edge on M4. The SRAM pin mux
 selects lookup, configuration or BIST. The lookup leg takes the fastest input,
-and any hold delay is placed on the configuration and BIST legs.
+and any hold delay is placed on the configuration and BIST legs. The BIST leg
+also carries the clear pass, and the configuration leg is masked while the
+BIST leg selects. A command then neither writes nor reads that pipe's tables,
+although a template write still reaches its local copy.
 
 4 Configuration path
 ====================
@@ -180,12 +183,13 @@ the three stages in every mode at both corners (r27), so no stage is added.
 The route lookup holds pipes 1 and above idle in every slot in which pipe 0
 carries a configuration packet, and that configuration slot travels down every
 pipe in lockstep with the packet. In that slot every pipe's SRAM pin mux
-selects the command, whatever the pipe carries. A write is therefore seen by
-every descriptor sampled after edge t and by none sampled before, in every
-pipe and for every table and template. A valid descriptor that still arrives
-on another pipe in an issued command's slot gives an exception word and adds
-one to that pipe's counter (table 8), and the command is carried out in that
-pipe as in every other.
+selects the command, whatever the pipe carries, unless the pipe runs BIST or
+its clear pass (section 3). A write is therefore seen by every descriptor
+sampled after edge t and by none sampled before, in every pipe and for every
+table and template. A valid descriptor that still arrives on another pipe in
+an issued command's slot gives an exception word and adds one to that pipe's
+counter (table 8), and the command is carried out in that pipe as in every
+other.
 
 Configuration packets must be at least 8 slots apart, because the command
 register in a partition is busy from t+3 to t+10. The spacing is counted from
@@ -274,8 +278,11 @@ unrepaired. Only the sign-off mode SDCs set them.
 
 The only clock-domain crossings are between the TAP's data registers and the
 core at the elbow, through synchronizer wrappers. BIST control is
-quasi-static, and BIST status is captured only under its synchronized done
-bit.
+quasi-static. The status bits of each pipe (done, fail and mem) cross into
+``tck`` together through two-stage synchronizers, and BIST_STATUS takes a
+pipe's new value only once two successive synchronized samples agree. A
+capture that overlaps a change, a reset by ``rst_n`` included, therefore
+shows either the old result or the new one and never a mix of the two.
 
 7.2 Resets
 ----------
@@ -588,21 +595,21 @@ top                  2       993                     scan shift simulation, r27
 One load of a partition chain takes about 15 us at the 100 MHz shift clock.
 The scan shift simulation of r27 moved a pattern intact through all 34 chains
 of the top with both partitions' final netlists, 50,138 scan flops in all, and
-through the four chains of each partition on its own. The 77 registers of the
-top on ``tck``, those of the test access port and the BIST done synchronizer,
-stay out of the chains, and the test access port is tested through its own
+through the four chains of each partition on its own. The 221 registers of the
+top on ``tck``, those of the test access port and the synchronizers and held
+copies of the BIST status bits, stay out of the chains, and the test access port is tested through its own
 pins.
 
 An IEEE 1149.1 test access port at the elbow starts each partition's memory
 BIST at the core clock and reads back done, fail and the failing memory for
 each pipe, so a failing pipe is identified on its own. The BIST runs March C-
-on the seven SRAMs in parallel. That is ten operations per word, or about
-2,560 cycles for a 256-word memory if one operation is issued per cycle. Every
-run ends with the clear pass of section 7.2. A start counts only when the
-synchronized start bit rises after it has been seen at 0 since the last reset,
-so a start bit left at 1 cannot restart BIST over live traffic after a core
-reset. BIST is run with traffic stopped. The instructions and register maps
-are in the Bremen-NHR interface specification, section 10.
+on the seven SRAMs in parallel. That is ten operations per word, and the
+length of a run is given in the Bremen-NHR interface specification, section
+10.2. Every run ends with the clear pass of section 7.2. A start counts only
+when the synchronized start bit rises after it has been seen at 0 since the
+last reset, so a start bit left at 1 cannot restart BIST over live traffic
+after a core reset. BIST is run with traffic stopped. The instructions and
+register maps are in the Bremen-NHR interface specification, section 10.
 
 On the final netlist, BIST must pass clean memories and flag a faulty one in
 each instance. The testbench's bist_fault run faults one SRAM in each of the

@@ -33,7 +33,7 @@ set targets {
     nhr_part_west {
         {desc_*}     left   M4 {}
         {hdr_*}      right  M4 {}
-        SIDE         bottom M5 {0 65}
+        SIDE         bottom M5 {0 100}
     }
 }
 set utilization_range {0.50 0.62}

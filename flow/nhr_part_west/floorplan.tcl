@@ -103,8 +103,13 @@ flow::place_pin_row [flow::port_names hdr_valid hdr_data*] right M4 1.0 [expr {$
 
 # Configuration, BIST, scan, reset and clock on the south edge toward the
 # elbow, from the south-west corner east, on M5 between the strap pairs.
+# Every east-bound net from them runs in the band under the SRAM row, and
+# at two tracks a pin the row ended at 64 um, where global routing
+# overflowed at the foot of the gap before the endpoint table. At three
+# tracks a pin the row reaches 96 um and the nets enter the band along
+# more of its length.
 set side_pins [flow::port_names clk rst_n scan_en scan_mode scan_in* scan_out* pipe_id* \
     bist_start bist_done bist_fail bist_fail_mem* cfg_req_valid cfg_req_data* \
     cfg_cmd_valid cfg_cmd_write cfg_cmd_table* cfg_cmd_pipe* cfg_cmd_all cfg_cmd_addr* \
     cfg_cmd_data* cfg_rsp_valid cfg_rsp_data* cfg_reply_valid cfg_reply_status* cfg_reply_data*]
-flow::place_pin_row $side_pins bottom M5 0.2 64.0 0.096
+flow::place_pin_row $side_pins bottom M5 0.2 100.0 0.144

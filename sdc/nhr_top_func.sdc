@@ -76,8 +76,7 @@ set_output_delay {*}$test_clock -min 0     $tap_outputs
 set_max_delay 943 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 
-# BIST done crosses into tck through a synchronizer, and fail and mem are
-# captured only once done is seen there, so they have settled long before.
+# BIST done, fail and mem cross into tck through two-stage synchronizers.
 # The same bound keeps the far partitions' bits within one core period.
 set_max_delay 943 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

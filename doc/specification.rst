@@ -363,8 +363,12 @@ Descriptors enter the top on its outer edges and cross the bus strip to each
 partition's outer edge. Headers leave each partition's inner edge and cross
 the 4 um margin to the top's pins on the same layer. The test access port,
 ``clk``, ``rst_n``, ``scan_en``, ``scan_mode`` and the top's own scan chains
-sit on the elbow's outer edges, and each pipe's scan pins sit in the channel
-on the elbow side of its partition. The partition pins are given in the
+sit on the elbow's outer edges. Each pipe's scan pins sit on the outer edge
+in the channel on the elbow side of its partition, so the requirement that
+test pins sit at the elbow is not met for these 64 ports. Layouts with them
+at the elbow missed setup or hold, because their wires and repeaters share
+the strips with the command bus and move the partitions' clock pins out of
+their port hold windows (run r43). The partition pins are given in the
 following table.
 
 =======================================  =====  ======================  =====================
@@ -380,8 +384,11 @@ descriptor pins take three tracks each, 1,011 tracks or 61% of the outer
 edge, and the header pins two each, 1,090 tracks or 65% of the inner edge. A
 band of logic along each of these two edges keeps the SRAMs out of the pin
 windows. The other 561 pins sit on the side edge toward the elbow, near the
-outer corner where the strip turns into the channel. At two tracks a pin
-they take about 54 um of the 169.02 um edge.
+outer corner where the strip turns into the channel. In a south partition
+they take two tracks a pin, about 54 um of the 169.02 um edge. In a west
+partition they take three, from 4.14 to 95.82 um, because every east-bound
+net from them passes under the SRAM row, and at two tracks global routing
+overflowed where the row ended (run r42).
 
 8.3 SRAM placement
 ------------------

@@ -318,13 +318,13 @@ whose M9 straps stood 0.75 um west of these points because the grid
 script passed pdngen a strap's edge where it takes the centre line
 (run r34).
 
-The workload's 238.1 mW (run r40) is 340.1 mA on each rail at 0.70 V, or
-9.4 mA for each bump on average. ``make bump-currents-nhr_top`` sums the
+The workload's 237.4 mW (run r44) is about 339 mA on each rail at 0.70 V,
+or 9.4 mA for each bump on average. ``make bump-currents-nhr_top`` sums the
 current of single bumps from the current files of the flat analysis
 (section 9.3) with ``scripts/bump_currents.py``. For every feed point it
 adds up the currents of the grid segments that leave the point's source,
 and it adds the nine feed points of a bump together. On the layout of run
-r40 the sums come to 340.1 mA on each rail, the whole load. The results
+r44 the sums come to 339.1 mA on each rail, the whole load. The results
 are given in the following table. Each SRAM counts at the specification's
 figure for a read every cycle, so they are estimates.
 
@@ -333,15 +333,15 @@ figure for a read every cycle, so they are estimates.
 +=============================+=======================+======================+
 | Mean of 36                  | 9.4                   | 9.4                  |
 +-----------------------------+-----------------------+----------------------+
-| Elbow, 8 of each rail       | 0.1 to 5.2            | 0.2 to 5.0           |
+| Elbow, 8 of each rail       | 0.1 to 5.3            | 0.2 to 5.1           |
 +-----------------------------+-----------------------+----------------------+
-| Long arm east of the elbow, | 8.2 to 14.3           | 8.2 to 13.7          |
+| Long arm east of the elbow, | 8.3 to 14.1           | 8.2 to 13.6          |
 | 18 of each rail             |                       |                      |
 +-----------------------------+-----------------------+----------------------+
-| Short arm above the elbow,  | 9.0 to 17.6           | 8.3 to 16.8          |
+| Short arm above the elbow,  | 9.0 to 17.6           | 8.4 to 16.2          |
 | 10 of each rail             |                       |                      |
 +-----------------------------+-----------------------+----------------------+
-| Worst                       | 17.6 at (125, 425) um | 16.8 at (75, 425) um |
+| Worst                       | 17.6 at (125, 425) um | 16.2 at (75, 425) um |
 +-----------------------------+-----------------------+----------------------+
 
 The elbow's bumps carry little, because the top's own cells draw only
@@ -440,8 +440,9 @@ The top's M7 straps run across every partition, and the top's grid places
 a V6 array at each crossing of an M7 strap with a pin of the same rail
 (``add_pdn_connect`` from M6 to M7 for the partition cells). The crossings
 are given in the following table, counted in the final DEF of run r40,
-with each partition's current at the power of its own sign-off run of r40
-(28.7 and 29.4 mW).
+whose grid and partition pins the layout of r44 keeps, with each
+partition's current at the power of its own sign-off run of r44 (28.6 and
+29.0 mW).
 
 +----------------+-------------------+--------------+------------+-------------+
 | Partition      | Pins of each      | M7 straps    | V6 arrays, | Current per |
@@ -510,8 +511,8 @@ shows, in mV at the typical corner's 0.70 V, which sign-off uses.
 
 The top takes three quarters of the limit because its grid carries the
 whole block's 340 mA up to about 40 um from a bump, while a partition's
-grid carries only its own 41 or 42 mA, and no further than 2.7 um from a
-V6 array (run r40).
+grid carries only its own 41 mA, and no further than 2.7 um from a V6
+array (run r44).
 
 9.2 Hand estimate
 -----------------
@@ -520,7 +521,7 @@ The drop from a bump to a partition pin was estimated by hand along the
 path from the pad through M9, M8 and M7 and the vias onto the pin. The
 estimate and the flat analysis that it is compared with below were made at
 the power of run r27, which counted each SRAM's Liberty power besides its
-stated figure. Drop follows current, so at the power of run r40, 0.59 times
+stated figure. Drop follows current, so at the power of run r44, 0.59 times
 that of r27, every drop of this section is about 0.59 times as large. One
 rail's M9 straps cover 1.5/5 of the width, so in y they act as a sheet of
 0.401 x 5 / 1.5 = 1.34 ohm a square. The M7 straps add 3.98 ohm a square in
@@ -579,10 +580,10 @@ is set by the spreading in M8 and M9.
 9.3 Results
 -----------
 
-The analyses of the final layout of run r40 are given in the following
-table, at the workload's power of 238.1 mW in the top's sign-off run of r40
+The analyses of the final layout of run r44 are given in the following
+table, at the workload's power of 237.4 mW in the top's sign-off run of r44
 and at 1.25 times it, at the typical corner. The flow's estimate was not
-run in r40, and its row is that of r23 on the layout of r21, at the power
+run in r44, and its row is that of r23 on the layout of r21, at the power
 of that time. The partitions count with the power of their own sign-off
 runs, and the 1.25 x columns are the first two times 1.25. Every SRAM is
 taken as read in every cycle, at 2.0 mW for a 256-word SRAM and 1.2 mW for
@@ -593,24 +594,24 @@ typical-only views, so every figure here is an estimate.
 | Analysis                    | Run       | VDD   | VSS   | VDD at | VSS at | Limit       | State        |
 |                             |           |       |       | 1.25 x | 1.25 x |             |              |
 +=============================+===========+=======+=======+========+========+=============+==============+
-| South partition's own grid, | r40       | 0.23% | 0.20% | 0.29%  | 0.24%  | 0.6% share  | met          |
+| South partition's own grid, | r44       | 0.24% | 0.21% | 0.30%  | 0.26%  | 0.6% share  | met          |
 | sign-off ir check           |           |       |       |        |        |             |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| West partition's own grid,  | r40       | 0.42% | 0.45% | 0.53%  | 0.56%  | 0.6% share  | met          |
+| West partition's own grid,  | r44       | 0.21% | 0.24% | 0.26%  | 0.30%  | 0.6% share  | met          |
 | sign-off ir check           |           |       |       |        |        |             |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Top, sign-off ir check      | r40       | 1.47% | 1.34% | 1.83%  | 1.68%  | 1.8% share  | met          |
+| Top, sign-off ir check      | r44       | 1.45% | 1.32% | 1.81%  | 1.66%  | 1.8% share  | met          |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| IR sum script, worst        | r40       | 1.89% | 1.79% | 2.36%  | 2.24%  | 2.4%, 3% at | met          |
+| IR sum script, worst        | r44       | 1.69% | 1.57% | 2.11%  | 1.96%  | 2.4%, 3% at | met          |
 | partition plus the top      |           |       |       |        |        | 1.25 x      |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
 | Top, flow estimate in       | r23,      | 3.46% | 2.97% | 4.33%  | 3.71%  | 1.8% share  | old power,   |
 | sign-off's model            | layout of |       |       |        |        |             | old pins     |
 |                             | r21       |       |       |        |        |             |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Flat, top's own cells       | r40       | 0.88% | 0.81% | 1.09%  | 1.01%  | 1.8% share  | met          |
+| Flat, top's own cells       | r44       | 0.86% | 0.75% | 1.07%  | 0.94%  | 1.8% share  | met          |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
-| Flat, partitions' cells,    | r40       | 1.00% | 1.08% | 1.25%  | 1.35%  | 2.4%, 3% at | met          |
+| Flat, partitions' cells,    | r44       | 0.94% | 0.92% | 1.17%  | 1.15%  | 2.4%, 3% at | met          |
 | both levels                 |           |       |       |        |        | 1.25 x      |              |
 +-----------------------------+-----------+-------+-------+--------+--------+-------------+--------------+
 
@@ -623,7 +624,8 @@ Up to r37 the sign-off figure also counted each SRAM's Liberty power, about
 3.0 mW, besides its stated figure, and read 3.29% on VDD and 2.93% on VSS
 (r36). With each SRAM at its stated figure alone it read 1.92% and 1.72%
 on the same layout (r38), and with the partition pins at half their pitch
-(section 8.3) 1.47% and 1.34% (r39, r40). The flow's estimate
+(section 8.3) 1.47% and 1.34% (r39, r40), and 1.45% and 1.32% on the
+layout of the mended RTL (r44). The flow's estimate
 (``make ir-nhr_top``, OpenROAD) uses sign-off's model and agreed with it
 within 1% on the layout of r21 (r23).
 
@@ -636,22 +638,22 @@ top figure to each partition's own. Both pass, and both sign-off checks
 pass at every level, so the specification's drop target is met by every
 analysis here, as estimates.
 
-The worst nodes of run r40 are given in the following table.
+The worst nodes of run r44 are given in the following table.
 
 +------------------------------+------+----------+--------------------------------------+------------------+
 | Analysis                     | Rail | Drop     | Node                                 | Location (um)    |
 +==============================+======+==========+======================================+==================+
-| Sign-off ir check            | VDD  | 10.3 mV  | g_west[7].u_part                     | (96.51, 421.359) |
+| Sign-off ir check            | VDD  | 10.1 mV  | g_west[7].u_part                     | (96.51, 421.359) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Sign-off ir check            | VSS  | 9.4 mV   | g_west[7].u_part                     | (96.51, 420.975) |
+| Sign-off ir check            | VSS  | 9.3 mV   | g_west[7].u_part                     | (96.51, 420.975) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, top's own cells        | VDD  | 6.13 mV  | output16820                          | (183.84, 436.05) |
+| Flat, top's own cells        | VDD  | 5.99 mV  | output16217                          | (183.84, 436.05) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, top's own cells        | VSS  | 5.66 mV  | PHY_EDGE_ROW_1633_1_left_Right_11605 | (2.11, 441.18)   |
+| Flat, top's own cells        | VSS  | 5.25 mV  | PHY_EDGE_ROW_1657_1_1_Right_12006    | (9.94, 447.66)   |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, partitions' cells      | VDD  | 7.02 mV  | p7_34542, pipe 7                     | (180.86, 438.28) |
+| Flat, partitions' cells      | VDD  | 6.55 mV  | p7_33831, pipe 7                     | (180.80, 437.74) |
 +------------------------------+------+----------+--------------------------------------+------------------+
-| Flat, partitions' cells      | VSS  | 7.58 mV  | p7_160599, pipe 7                    | (16.64, 436.93)  |
+| Flat, partitions' cells      | VSS  | 6.44 mV  | p7_163910, pipe 7                    | (14.86, 439.63)  |
 +------------------------------+------+----------+--------------------------------------+------------------+
 
 9.4 Drop maps
@@ -667,31 +669,31 @@ or ``DROP_MAP_SIGNOFF`` for the folder itself) and from the flat
 analysis.
 
 The following map is drawn from the VDD voltage file of sign-off's ir
-check in run r40.
+check in run r44.
 
 .. image:: images/nhr_top_drop_VDD.png
    :width: 640px
-   :alt: VDD drop of nhr_top in sign-off's ir check, run r40
+   :alt: VDD drop of nhr_top in sign-off's ir check, run r44
 
 The following map is drawn from the VSS voltage file of the same run.
 
 .. image:: images/nhr_top_drop_VSS.png
    :width: 640px
-   :alt: VSS drop of nhr_top in sign-off's ir check, run r40
+   :alt: VSS drop of nhr_top in sign-off's ir check, run r44
 
 The following map is drawn from the VDD voltage file of the flat analysis
-of run r40.
+of run r44.
 
 .. image:: images/nhr_top_flat_drop_VDD.png
    :width: 640px
-   :alt: VDD drop of the flat analysis, run r40
+   :alt: VDD drop of the flat analysis, run r44
 
 The following map is drawn from the VSS voltage file of the flat analysis
-of run r40.
+of run r44.
 
 .. image:: images/nhr_top_flat_drop_VSS.png
    :width: 640px
-   :alt: VSS drop of the flat analysis, run r40
+   :alt: VSS drop of the flat analysis, run r44
 
 9.5 Far end of the short arm
 ----------------------------
@@ -701,12 +703,12 @@ The last bump row of the short arm stands at y = 425 um and its pads end at
 7's partition reaches y = 461.5 um. The current of this band reaches the
 grid from one side only, so the last row's bumps carry the most current
 of any (section 8.1), and the top's worst cells of both rails lie there.
-In the flat analysis of run r40 the worst VSS cell of the top, at
-(2.1, 441.2) um, reads 5.66 mV (0.81%) and stands about 75 um from the
-nearest VSS bump. The worst VDD cell, at (183.8, 436.1) um, reads 6.13 mV
-(0.88%). The end of the long arm lies 24 um beyond its last bump column.
-There the cells of pipe 4 read at most 4.9 mV and the top's own cells
-4.0 mV.
+In the flat analysis of run r44 the worst VSS cell of the top, at
+(9.9, 447.7) um, reads 5.25 mV (0.75%) and stands about 69 um from the
+nearest VSS bump. The worst VDD cell, at (183.8, 436.1) um, reads 5.99 mV
+(0.86%). The end of the long arm lies 24 um beyond its last bump column.
+There, in run r40, the cells of pipe 4 read at most 4.9 mV and the top's
+own cells 4.0 mV.
 
 The grid has not been changed for this. The bump array is fixed by the
 package, so the remedy lies in the grid, with wider or denser M8 and M9
@@ -716,9 +718,9 @@ straps over the last 40 um of the short arm, as run r22 noted.
 ==========
 
 The top was last built from synthesis through routing, the change stage
-and the GDS in run r40, from an empty build folder at commit e2d23c6 with
+and the GDS in run r44, from an empty build folder at commit 0b39a6c with
 the grid of r34, the partition edge bands of r36 and the partition pins of
-r39, and with both partitions' views and netlists from their signed-off
+r39 and r42, and with both partitions' views and netlists from their signed-off
 layouts. The figures are given in the following table. They rest
 on abstracts of the partitions and on the flow's own extraction, and are
 estimates.
@@ -726,16 +728,16 @@ estimates.
 +--------------------------------------------+------------------------------+
 | Figure                                     | Value                        |
 +============================================+==============================+
-| Top cells after synthesis                  | 4,169 (2,071 registers)      |
+| Top cells after synthesis                  | 4,505 (2,215 registers)      |
 +--------------------------------------------+------------------------------+
-| Port buffers                               | 2,730 inputs, 4,395 outputs  |
+| Port buffers                               | 2,729 inputs, 4,395 outputs  |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after placement    | +56.6 ps (TNS 0)             |
+| Setup WNS, slow corner, after placement    | +75.5 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, after the tree     | +17.9 ps (TNS 0)             |
+| Setup WNS, slow corner, after the tree     | +54.0 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Hold buffers after the tree and on global  | 2 and 65                     |
-| routes, delay cells in the change stage    | 902                          |
+| Hold buffers after the tree and on global  | 44 and 3,260                 |
+| routes, delay cells in the change stage    | none                         |
 +--------------------------------------------+------------------------------+
 | Global route overflow, final               | no edge over its adjusted    |
 |                                            | capacity, free tracks left   |
@@ -744,20 +746,20 @@ estimates.
 | Router violations, routing and change      | 0 and 0                      |
 | stage                                      |                              |
 +--------------------------------------------+------------------------------+
-| Setup WNS, slow corner, final              | +16.7 ps (TNS 0)             |
+| Setup WNS, slow corner, final              | +43.3 ps (TNS 0)             |
 +--------------------------------------------+------------------------------+
-| Hold WNS, final, slow and fast corner      | +31.8 ps and +2.8 ps         |
+| Hold WNS, final, slow and fast corner      | +33.9 ps and +5.5 ps         |
 +--------------------------------------------+------------------------------+
-| Utilization, final                         | 36.8%, 19,010 cells          |
+| Utilization, final                         | 36.8%, 21,494 cells          |
 +--------------------------------------------+------------------------------+
 
-The layout of r40 is shown in the following picture, drawn from the final
+The layout of r44 is shown in the following picture, drawn from the final
 DEF by ``make image-nhr_top``, with the partitions drawn as their
 abstracts.
 
 .. image:: images/nhr_top.png
    :width: 480px
-   :alt: routed nhr_top of run r40
+   :alt: routed nhr_top of run r44
 
 Three faults of the earlier rounds were mended. The partitions' abstracts
 blocked M1 to M6 from 0.023 um below to 0.023 um above their outlines, so
@@ -773,19 +775,20 @@ header pins. With the partition clock pins set between their port hold
 limits (section 6) and the repair mending only the ends that miss
 (section 7), it added 4 in run r18.
 
-On the layout of r40 the change stage's flat step (section 7) found 621
-pins under the 4 ps that it aims at, which with the ends under 3 ps in the
-top's own timing gave 1,154 needs on the same 621 pins. Each pin takes
-the cells of its largest need, 902 delay cells in all, and none was left
-to the repair. 612 of the pins are descriptor inputs of pipes 5, 6 and 7.
+On the layout of r44 the change stage's flat step (section 7) found no
+pin under the 4 ps that it aims at, and no end of the top's own timing lay
+under 3 ps, so the stage added no delay cell. On the layout of r40 it had
+found 621 pins, 612 of them descriptor inputs of pipes 5, 6 and 7, and
+added 902 delay cells. The hold repair on global routes added 3,251 of the
+3,260 buffers of r44, most of them on descriptor inputs.
 The stage aims 1 ps past its 3 ps margin because its own cells and routing
 moved ends by up to 1.0 ps, and flat timing read +2.0 ps after it in r36
 and +2.9 ps on the trial build of r39, where it aimed at 3 ps. Flat
-timing reads +3.5 ps after it in r40. Until r34 a pin that both timings named took a set of cells for each,
+timing read +3.5 ps after it in r40, and reads +8.6 ps in r44. Until r34 a pin that both timings named took a set of cells for each,
 because one names it with escaped brackets and the other without (140 of
-465 pins in r27 to r33). In the top's whole sign-off run of r40 the worst
-setup slack on this layout is +18.3 ps (func and mbist, slow corner) and
-the worst hold slack +4.2 ps (fast corner).
+465 pins in r27 to r33). In the top's whole sign-off run of r44 the worst
+setup slack on this layout is +61.6 ps (func and mbist, slow corner) and
+the worst hold slack +4.4 ps (fast corner).
 
 11 Checks across the levels
 ===========================

@@ -18,10 +18,11 @@ editor. Its eight partitions are hardened inside it, five of
 a 943 ps clock at the slow corner, with the ports and timing of the
 Bremen-NHR interface specification.
 
-Every level is signed off. The layouts are those of run r40, built from
-an empty build folder at commit e2d23c6, and the whole sign-off run of each
+Every level is signed off. The layouts are those of run r44, built from
+an empty build folder at commit 0b39a6c, and the whole sign-off run of each
 level ended with SIGNOFF PASS, as did each level's release run on the same
-build. The DRC check found no marker beyond the rule classes that stock
+build. One requirement is not met: the scan ports of the pipes' chains stand
+in the channels beside their partitions, not at the elbow (section 2.2). The DRC check found no marker beyond the rule classes that stock
 blocks break too, in the 611 of 3,055 windows that the deck ran. Section 10
 lists what stays unchecked.
 
@@ -56,10 +57,12 @@ supply grid on M8 and M9, so no chip wire may cross it.
 
 Each pipe's descriptor pins sit on the outer edge of its arm straight in
 front of its partition, its header pins on the inner edge of the same arm,
-and its four scan chains in the channel on the elbow side of its
-partition. The long arm's pins are on M5 and the short arm's on M4. The
-windows are given in the following table as the range of pin centres
-along the edge, in um from the die origin, read from the final DEF of r27.
+and its four scan chains on the outer edge in the channel on the elbow
+side of its partition, not at the elbow as the specification asks. Layouts
+with them at the elbow missed timing (run r43), so chip integration must
+route these 64 scan signals to the eight channels. The long arm's pins are
+on M5 and the short arm's on M4. The windows are given in the following table as the range of pin centres
+along the edge, in um from the die origin, read from the final DEF of r44.
 
 ====  ==============  ===================  =================================  ==================
 Pipe  Outer edge      Descriptors (337)    Headers (545), inner edge          Scan pins (8)
@@ -80,13 +83,13 @@ gives from the same DEF.
 ================================  ==========  =====  ==========================
 Ports                             Edge        Layer  Centres (um)
 ================================  ==========  =====  ==========================
-``clk``, ``scan_en``              south       M5     19.596, 19.692
-``scan_mode``                     south       M5     45.708
-``rst_n``                         south       M5     171.660
+``scan_en``, ``scan_mode``        south       M5     22.956, 23.052
+``clk``                           south       M5     45.708
+``rst_n``                         south       M5     172.812
 ``scan_in[32]``, ``scan_in[33]``  south       M5     2.028, 2.124
 ``scan_out[32]``, ``[33]``        south       M5     172.524, 172.620
-``trst_n``, ``tms``, ``tdo``      west        M4     20.076, 20.748, 22.860
-``tdi``, ``tck``                  west        M4     63.372, 65.868
+``trst_n``, ``tdi``, ``tms``      west        M4     28.332, 28.812, 29.004
+``tdo``, ``tck``                  west        M4     30.156, 81.420
 ``VDD``, ``VSS``                  whole L     M9     straps at a 5 um pitch
 ================================  ==========  =====  ==========================
 
@@ -198,21 +201,21 @@ hold limits of its partition's descriptor inputs and header outputs, as
 the Bremen-NHR top floorplan, section 6, describes. The arrival of the
 rising edge at each pin is given in the following table, as the mean of
 the early and late arrival with the derates, in ps from the ``clk`` port.
-It was read by ``make handoff`` on the final netlist and extraction of r40
+It was read by ``make handoff`` on the final netlist and extraction of r44
 with the partitions' Liberty views (``build/handoff/nhr_top/clock_pins.rpt``).
 
 =====================  ======  ======  =======
 Pin                    slow    fast    typical
 =====================  ======  ======  =======
-``g_south[0].u_part``  354.6   211.7   263.4
-``g_south[1].u_part``  347.0   207.1   257.1
-``g_south[2].u_part``  342.1   206.0   254.5
-``g_south[3].u_part``  326.7   199.3   244.9
-``g_south[4].u_part``  302.4   191.1   230.8
-``g_west[5].u_part``   393.7   237.3   294.5
-``g_west[6].u_part``   370.6   223.7   277.3
-``g_west[7].u_part``   377.4   228.6   282.9
-spread                 91.3    46.2    63.7
+``g_south[0].u_part``  402.6   238.4   297.5
+``g_south[1].u_part``  346.8   213.5   261.2
+``g_south[2].u_part``  354.4   221.2   268.9
+``g_south[3].u_part``  358.8   219.6   269.5
+``g_south[4].u_part``  396.8   244.6   299.4
+``g_west[5].u_part``   301.2   189.8   229.9
+``g_west[6].u_part``   317.1   191.9   236.7
+``g_west[7].u_part``   317.5   192.4   237.2
+spread                 101.3   54.8    69.5
 =====================  ======  ======  =======
 
 4.3 Latency and skew at the registers
@@ -221,28 +224,28 @@ spread                 91.3    46.2    63.7
 Behind its ``clk`` pin each partition has a tree of its own. The latency
 from the port of each level to its registers is given in the following
 table, as the mean and the range over all registers of the clock, in ps.
-All figures come from the release runs of r40, which read the same layouts
-as the whole runs of r40 (clock arrival of every register in the timer's
-results of mode ``func``). Port skew is the largest distance of a register
-on a port path from the mean at the worst corner, which sign-off holds to
-5% of the clock's period.
+All figures come from the whole sign-off runs of r44 (clock arrival of
+every register in the timer's results of mode ``func``). Port skew is the
+largest distance of a register on a port path from the mean at the worst
+corner, which sign-off holds to 5% of the clock's period. Sign-off gives
+one port skew for each level, the top's over both of its clocks.
 
 ==============  =========  =====================  =====================  =====================  =========
 Level, clock    Registers  slow, mean (range)     fast, mean (range)     typical, mean (range)  Port skew
 ==============  =========  =====================  =====================  =====================  =========
-south, ``clk``  6,019      211.3 (196.6 - 236.3)  132.3 (123.2 - 147.5)  160.7 (149.5 - 179.4)  25.0
-west, ``clk``   6,019      251.8 (243.0 - 265.6)  153.1 (145.0 - 166.6)  188.4 (182.2 - 201.7)  13.8
-top, ``clk``    1,994      584.4 (580.1 - 591.8)  353.9 (349.6 - 362.4)  437.1 (432.8 - 445.5)  7.4
-top, ``tck``    77         348.3 (330.7 - 375.2)  219.3 (209.4 - 242.1)  266.1 (253.3 - 290.6)  11.2
+south, ``clk``  5,963      213.2 (201.7 - 236.8)  131.7 (121.3 - 145.4)  161.0 (151.9 - 178.1)  21.5
+west, ``clk``   5,963      260.4 (252.5 - 284.2)  160.7 (148.5 - 174.3)  196.5 (185.8 - 213.2)  17.7
+top, ``clk``    1,994      569.0 (547.3 - 592.4)  352.5 (343.0 - 375.8)  431.0 (417.7 - 454.4)  21.5
+top, ``tck``    221        359.8 (334.2 - 388.0)  223.6 (208.2 - 244.9)  272.5 (253.5 - 296.7)  21.5
 ==============  =========  =====================  =====================  =====================  =========
 
 A partition register sees ``clk`` at the sum of its pin's arrival in
-section 4.2 and its partition's own latency. With the pin arrivals of r40
+section 4.2 and its partition's own latency. With the pin arrivals of r44
 and the partitions' mean latencies, the mean arrival at the registers of a
-partition lies between 514 and 646 ps from the ``clk`` port at the slow
-corner, 323 and 390 ps at the fast corner and 392 and 483 ps at the
-typical one, and that of the top's ``clk`` registers is 584, 354 and
-437 ps (r40).
+partition lies between 560 and 616 ps from the ``clk`` port at the slow
+corner, 345 and 376 ps at the fast corner and 422 and 460 ps at the
+typical one, and that of the top's ``clk`` registers is 569, 353 and
+431 ps (r44).
 These are the block's insertion delays for the chip's clock tree. The tree
 of ``tck`` stays in the elbow.
 
@@ -351,22 +354,22 @@ mbist    0            0              943 ps       memory BIST, started from the 
 Every core register on ``clk`` is a scan flop. Chain 4p+c is chain c of
 pipe p on ``scan_in[4p+c]`` and ``scan_out[4p+c]``, and chains 32 and 33
 belong to the top. The chains are given in the following table, from the
-scan shift simulation of the top of r27 with both partitions' final
+scan shift simulation of the top of r44 with both partitions' final
 netlists, which moved a pattern intact through all 34 chains.
 
 ===================  =====  =====================  =========
 Chains               Count  Flops per chain        Inverting
 ===================  =====  =====================  =========
-4p, p = 0 to 7       8      1,504                  no
-4p+1 to 4p+3         24     1,505                  yes
+4p, p = 0 to 7       8      1,490                  no
+4p+1 to 4p+3         24     1,491                  yes
 32 and 33            2      993                    yes
 ===================  =====  =====================  =========
 
-The chains hold 50,138 scan flops. One load of a partition chain takes
+The chains hold 49,690 scan flops. One load of a partition chain takes
 about 15 us at the 10 ns shift clock. The 221 registers of the top on
 ``tck``, those of the test access port and the synchronizers and held
-copies of the BIST status bits, stay out of the chains, and so do the eight first stages of the BIST start
-synchronizer. The test access port is tested through its own pins.
+copies of the BIST status bits, stay out of the chains, and so do the
+eight first stages of the BIST start synchronizer. The test access port is tested through its own pins.
 
 7.3 Test access port
 --------------------
@@ -436,24 +439,24 @@ views are given in the following table.
 ============================  ===================================================  ==============  ==========================
 File                          Holds                                                Corner          Run
 ============================  ===================================================  ==============  ==========================
-``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r40
-``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r40
-``PART.v``                    final netlist, scan chains stitched                  all             r40
-``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r40
-``PART_MODE.sdc``             the mode's constraints, flattened                    all             r40
-``nhr_top.gds``               the top with both partitions merged in               none            r40
-``nhr_top.v``                 final netlist, partitions as instances               all             r40
-``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r40
-``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r40
-``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r40
+``PART.lef``                  outline, signal pins, M6 supply pins, obstructions   none            r44
+``PART_CORNER.lib``           timing model of the ports, extracted wires           each corner     r44
+``PART.v``                    final netlist, scan chains stitched                  all             r44
+``PART_CORNER.spef``          extraction that the corner's Liberty was made with   each corner     r44
+``PART_MODE.sdc``             the mode's constraints, flattened                    all             r44
+``nhr_top.gds``               the top with both partitions merged in               none            r44
+``nhr_top.v``                 final netlist, partitions as instances               all             r44
+``nhr_top_CORNER.spef``       extraction of the final layout                       each corner     r44
+``nhr_top_MODE.sdc``          the mode's constraints, flattened                    all             r44
+``clock_pins.rpt``            arrival at each partition's clock pin                each corner     r44
 ============================  ===================================================  ==============  ==========================
 
 PART stands for ``nhr_part_south`` or ``nhr_part_west``, CORNER for
 ``slow``, ``fast`` or ``typical`` and MODE for ``func``, ``shift`` or
 ``mbist``. Every view was written by ``make handoff`` on the build of run
-r40 at commit e2d23c6 (55 seconds, every SDC and GDS check passed). The
+r44 at commit 0b39a6c (every SDC and GDS check passed). The
 abstract and the three Liberty files of each partition are committed in
-``views/`` (``make handoff-views`` copies them there), and those of r40 are
+``views/`` (``make handoff-views`` copies them there), and those of r44 are
 equal to them byte for byte, as the rebuilt check of both partitions' runs
 found. Sign-off's rebuilt check holds the committed views equal to the copies
 that ``make handoff`` takes from the current layout. ``make abstract-PART``
@@ -470,8 +473,8 @@ to 291.5 ps fast and 304.3 to 503.6 ps slow (r32).
 
 The Liberty views hold no port drivers or loads, which the level above
 supplies. The SRAMs are empty cells in every GDS and must be filled with
-the memories' own layouts at chip level. The top's GDS of r40 comes from
-the mended GDS merge. In the top's whole sign-off run of r40 the DRC deck
+the memories' own layouts at chip level. The top's GDS of r44 comes from
+the mended GDS merge. In the top's whole sign-off run of r44 the DRC deck
 found no marker on it beyond the rule classes that stock blocks break too,
 in the 611 of its 3,055 windows that it ran.
 
@@ -521,9 +524,11 @@ SRAM layout                           empty cells, no layout in the kit
 10 Open items
 =============
 
-``signoff/pending`` holds no row, and every level passed its whole and its
-release sign-off run in r40. The README compares the targets with the
-measured figures.
+Every level passed its whole and its release sign-off run in r44.
+``signoff/pending`` holds one row, ``test_pins_at_elbow``, which no
+sign-off check reads: the scan ports of the pipes' chains stand in the
+channels beside their partitions, not at the elbow (section 2.2, run r43).
+The README compares the targets with the measured figures.
 
 Only scan shift is simulated. No capture constraints or ATPG patterns
 exist.

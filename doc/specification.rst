@@ -341,8 +341,8 @@ Placed cells and taps       3,270 um2 south, 3,284 um2 west       first placemen
 Partition area at 53%       13,521 um2 south, 13,547 um2 west     (3,896 + 3,270) / 0.53
 South partition core        80.028 x 169.02 um, 13,526 um2        1,482 sites by 626 rows
 West partition core         169.02 x 80.19 um, 13,554 um2         3,130 sites by 297 rows
-Placed utilization          53.6% south, 53.8% west               r12 and r13, checked again in r27
-Routed utilization          55.3% south, 56.4% west               final layouts, utilization check of r27
+Placed utilization          53.4% south, 53.6% west               utilization check of r44
+Routed utilization          55.3% south, 55.7% west               final layouts, utilization check of r44
 Arm depth and elbow         185.02 um                             12 + 169.02 + 4
 Long arm beyond the elbow   464.064 um                            649.084 - 185.02
 Short arm beyond the elbow  280.482 um                            465.502 - 185.02
@@ -521,30 +521,30 @@ stated.
 +--------------------------------------+-------+-----------+-------------------------------------------+
 | Path                                 | Share | At 0.63 V | Measured                                  |
 +======================================+=======+===========+===========================================+
-| bumps to partition supply pins (top) | 1.8%  | 11.3 mV   | 1.47% VDD, 1.34% VSS, sign-off ir check,  |
-|                                      |       |           | r40                                       |
+| bumps to partition supply pins (top) | 1.8%  | 11.3 mV   | 1.45% VDD, 1.32% VSS, sign-off ir check,  |
+|                                      |       |           | r44                                       |
 |                                      |       |           |                                           |
-|                                      |       |           | 0.88% VDD, 0.81% VSS at the top's own     |
-|                                      |       |           | cells, flat analysis, r40                 |
+|                                      |       |           | 0.86% VDD, 0.75% VSS at the top's own     |
+|                                      |       |           | cells, flat analysis, r44                 |
 +--------------------------------------+-------+-----------+-------------------------------------------+
-| partition supply pins to cells       | 0.6%  | 3.8 mV    | 0.23% VDD, 0.20% VSS, south, r40          |
+| partition supply pins to cells       | 0.6%  | 3.8 mV    | 0.24% VDD, 0.21% VSS, south, r44          |
 |                                      |       |           |                                           |
-|                                      |       |           | 0.42% VDD, 0.45% VSS, west, r40           |
+|                                      |       |           | 0.21% VDD, 0.24% VSS, west, r44           |
 +--------------------------------------+-------+-----------+-------------------------------------------+
-| sum                                  | 2.4%  | 15.1 mV   | 1.89% VDD, 1.79% VSS, IR sum script, r40  |
+| sum                                  | 2.4%  | 15.1 mV   | 1.69% VDD, 1.57% VSS, IR sum script, r44  |
 |                                      |       |           |                                           |
-|                                      |       |           | 1.00% VDD, 1.08% VSS at the partitions'   |
-|                                      |       |           | cells, flat analysis, r40                 |
+|                                      |       |           | 0.94% VDD, 0.92% VSS at the partitions'   |
+|                                      |       |           | cells, flat analysis, r44                 |
 +--------------------------------------+-------+-----------+-------------------------------------------+
-| sum at 1.25 times the power          | 3.0%  | 18.9 mV   | 2.36% VDD, 2.24% VSS, IR sum script, r40  |
+| sum at 1.25 times the power          | 3.0%  | 18.9 mV   | 2.11% VDD, 1.96% VSS, IR sum script, r44  |
 |                                      |       |           |                                           |
-|                                      |       |           | 1.25% VDD, 1.35% VSS, flat analysis, r40  |
+|                                      |       |           | 1.17% VDD, 1.15% VSS, flat analysis, r44  |
 +--------------------------------------+-------+-----------+-------------------------------------------+
 
 The top takes the larger share because its grid carries the whole block's
 current from the bumps, while a partition's grid carries only its own over
 short distances from its M6 pins. Every measured figure comes from the whole
-sign-off runs of r40 and the checks run after them, and each passes.
+sign-off runs of r44 and the checks run after them, and each passes.
 Sign-off's analysis of the top puts a partition's current at the midpoint
 of each of the partition's M6 supply pin shapes, while in the partition's
 own analysis the current of a pin enters through the via stacks along its
@@ -567,13 +567,13 @@ an estimate. Sign-off reads views of the SRAMs with the kit's Liberty power
 left out (``make sram-views``) and adds these figures, and so do the flat
 analysis and the partitions' drop estimate. Up to r37 the Liberty power of
 each SRAM, about 3.0 mW on the workload, was counted as well (run r38).
-Sign-off puts the south partition at 28.7 mW and the west partition at
-29.4 mW on this workload, 13.3 mW of it in the SRAMs with the switching of
-their read data nets, and the block at 238.1 mW (r40). Every drop figure of
+Sign-off puts the south partition at 28.6 mW and the west partition at
+29.0 mW on this workload, 13.3 mW of it in the SRAMs with the switching of
+their read data nets, and the block at 237.4 mW (r44). Every drop figure of
 this section rests on these powers. At the typical corner's 0.70 V, which
-the drop analyses use, 238.1 mW is 340.1 mA on each rail, or 9.4 mA for each
-VDD bump on average. The bumps of the short arm's last row carry the most,
-up to 17.6 mA on VDD and 16.8 mA on VSS (flat analysis, r40).
+the drop analyses use, the bumps carry 339.2 mA on each rail, or 9.4 mA for
+each VDD bump on average. The bumps of the short arm's last row carry the
+most, up to 17.6 mA on VDD and 16.2 mA on VSS (flat analysis, r44).
 
 10 Test
 =======
@@ -595,17 +595,17 @@ The chains are given in the following table.
 ===================  ======  ======================  ==========================
 Chains               Count   Flops per chain         Source
 ===================  ======  ======================  ==========================
-each partition       4       1,504 and 1,505         scan shift simulation, r27
-top                  2       993                     scan shift simulation, r27
+each partition       4       1,490 and 1,491         scan shift simulation, r44
+top                  2       993                     scan shift simulation, r44
 ===================  ======  ======================  ==========================
 
 One load of a partition chain takes about 15 us at the 100 MHz shift clock.
-The scan shift simulation of r27 moved a pattern intact through all 34 chains
-of the top with both partitions' final netlists, 50,138 scan flops in all, and
+The scan shift simulation of r44 moved a pattern intact through all 34 chains
+of the top with both partitions' final netlists, 49,690 scan flops in all, and
 through the four chains of each partition on its own. The 221 registers of the
 top on ``tck``, those of the test access port and the synchronizers and held
-copies of the BIST status bits, stay out of the chains, and the test access port is tested through its own
-pins.
+copies of the BIST status bits, stay out of the chains, and the test access
+port is tested through its own pins.
 
 An IEEE 1149.1 test access port at the elbow starts each partition's memory
 BIST at the core clock and reads back done, fail and the failing memory for
@@ -697,32 +697,36 @@ in the sections above, and the measured values come from the runs named.
 ===========================  =================================  ========================  ==============================================
 Target                       Limit                              Design value              Measured
 ===========================  =================================  ========================  ==============================================
-Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +24.1 ps, west +4.6 ps, top +18.3 ps,
-                                                                                          flat +11.1 ps (r40)
-Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +5.3 ps, west +10.0 ps, top +4.2 ps,
-                                                                                          flat +3.5 ps (r40)
-Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r27 to r40)
-Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r27 to r40)
-Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  top 1.47% VDD, 1.34% VSS, sign-off; sum over
-                                                                                          both levels 2.36% at 1.25 x, IR sum script;
-                                                                                          1.35% at 1.25 x, flat (r40), section 9
-SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level, check passed (r40)
-Partition utilization        53% at RTL freeze                  53% placed                53.6% south, 53.8% west placed,
-                                                                                          check passed (r40)
-Channels between partitions  at most 12 um                      12 um                     widest 11.988 um, check passed (r40)
+Setup, slow corner, 5% OCV   no violation in any mode           measured at sign-off      south +30.4 ps, west +23.5 ps, top +61.6 ps,
+                                                                                          flat +28.2 ps (r44)
+Hold, slow and fast corners  no violation in any mode           measured at sign-off      south +8.2 ps, west +6.5 ps, top +4.4 ps,
+                                                                                          flat +8.6 ps (r44)
+Rate                         one descriptor per cycle per pipe  one, no stall             1.000, final netlists (r27 to r44)
+Latency                      at most 16 cycles                  14 cycles                 14 cycles, final netlists (r27 to r44)
+Static IR drop per rail      3% at 1.25 times peak power        1.8% top, 0.6% partition  top 1.45% VDD, 1.32% VSS, sign-off; sum over
+                                                                                          both levels 2.11% at 1.25 x, IR sum script;
+                                                                                          1.17% at 1.25 x, flat (r44), section 9
+SLVT cells                   at most 32%                        no SLVT in the cell set   0% at every level, check passed (r44)
+Partition utilization        53% at RTL freeze                  53% placed                53.4% south, 53.6% west placed,
+                                                                                          check passed (r44)
+Channels between partitions  at most 12 um                      12 um                     widest 11.988 um, check passed (r44)
 Input delay at the top       470 ps                             445 ps left inside        not measured on its own
 Output delay at the top      377 ps                             538 ps left inside        not measured on its own
+Test pins                    at the elbow                       TAP, controls and top     not met: the 64 scan ports of the pipes'
+                                                                chains at the elbow       chains stand in the channels (r43)
 ===========================  =================================  ========================  ==============================================
 
 Both partitions ended a whole sign-off run with SIGNOFF PASS in r27 and
 again in r30, r33, r35 and r36 on the layouts of r15 (south) and r17
-(west), and in r40 on the layouts with their M6 pins at a 2.7 um pitch,
-each time built from an empty build folder. The top's figures come from
-its layout of r40, with its M8 and M9 straps on the bump plan, one set of
-hold delay cells a pin and M2 and M3 bands along the partitions' edge rails
-(runs r34 to r36), and with the partitions' pins of r39. Its whole
-sign-off run of r40 ended with SIGNOFF PASS, so every level is signed off,
-with every figure that rests on the SRAMs as an estimate. The DRC
+(west), in r40 on the layouts with their M6 pins at a 2.7 um pitch, and
+in r44 on the layouts of the mended RTL, each time built from an empty
+build folder. The top's figures come from its layout of r44, with its M8
+and M9 straps on the bump plan, one set of hold delay cells a pin and M2
+and M3 bands along the partitions' edge rails (runs r34 to r36), and with
+the partitions' pins of r39 and r42. Its whole sign-off run of r44 ended
+with SIGNOFF PASS, so every level is signed off, with every figure that
+rests on the SRAMs as an estimate. The test pins are not all at the elbow,
+as section 8.2 states. The DRC
 check found no marker beyond the rule classes that stock blocks break too,
 in the 611 of 3,055 windows that the deck ran. The markers of earlier runs
 (54,125 of the rule M5.AUX.3 and one of V5.M5.EN.1 in r22, the one of
@@ -731,8 +735,8 @@ of the top's grid, and both were mended (the sliver in r26). The pair of
 V2.S.2 in r35 came from a top via next to a partition's edge rail, and
 the routing bands of r36 mended it. Flat timing
 across the levels was run on the final netlists and extraction of all three
-levels (r27 to r40). The testbench reports the rate as lookups per pipe per
+levels (r27 to r44). The testbench reports the rate as lookups per pipe per
 cycle from the sustained workload and the latency from every run.
 Sign-off's gate-level simulation check read both on the top's final
 netlist, and ``make final-sim-nhr_top`` read them again with the final
-netlists of all three levels together (r27 to r40).
+netlists of all three levels together (r27 to r44).

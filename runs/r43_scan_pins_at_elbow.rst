@@ -52,9 +52,9 @@ partitions.
 +-----------+---------------+--------------+----------------+--------------------------------------+
 | Layout    | Placement     | Clock tree   | Route          | Change stage                         |
 +===========+===============+==============+================+======================================+
-| 1         | -75.5         | --           | -77.7, -17.9   | not reached, see 3.1                 |
+| 1         | -75.5         | -137.6       | -77.7, -17.9   | not reached, see 3.1                 |
 +-----------+---------------+--------------+----------------+--------------------------------------+
-| 2         | +55.4         | --           | +57.8, -27.0   | 4,122 delay cells, 4 gcell edges     |
+| 2         | +55.4         | +29.3        | +57.8, -27.0   | 4,122 delay cells, 4 gcell edges     |
 |           |               |              |                | with no free track                   |
 +-----------+---------------+--------------+----------------+--------------------------------------+
 | 3         | +63.1         | +0.2         | -107.4, +2.5   | -107.4, +4.2                         |

@@ -94,4 +94,17 @@ r40  nhr_part_south e2d23c6  sign-off, release +24.1     0        +5.3      0   
 r40  nhr_part_west  e2d23c6  sign-off, release +4.6      0        +10.0     0         0      13,554, SIGNOFF PASS
 r40  nhr_top        e2d23c6  sign-off, release +18.3     0        +4.2      0         0      171,988, SIGNOFF PASS
 r41  nhr_top        e2d23c6  DRC, seed 2       --        --       --        --        0      171,988, second sample
+r42  nhr_part_south ec59ccb  change stage      +25.2     0        +6.5      0         0      13,526, 55.3%
+r42  nhr_part_west  ec59ccb  global route      --        --       --        1 track   --     13,554, pin row to 64 um
+r42  nhr_part_west  eec2114  change stage      +18.2     0        +10.1     0         0      13,554, 55.7%
+r43  nhr_top        eec2114  route, layout 1   -77.7     -305     -17.9     0         0      171,988, scan at elbow
+r43  nhr_top        eec2114  change, layout 2  +57.8     0        -27.0     4 edges   --     171,988, scan at elbow
+r43  nhr_top        eec2114  change, layout 3  -107.4    -3,781   +4.2      0         0      171,988, scan at elbow
+r43  nhr_top        eec2114  change, layout 4b -25.7     -60      +3.0      0         0      171,988, scan at elbow
+r44  nhr_part_south 0b39a6c  sign-off, whole   +30.4     0        +8.2      0         0      13,526, SIGNOFF PASS
+r44  nhr_part_west  0b39a6c  sign-off, whole   +23.5     0        +6.5      0         0      13,554, SIGNOFF PASS
+r44  nhr_top        0b39a6c  sign-off, whole   +61.6     0        +4.4      0         0      171,988, SIGNOFF PASS
+r44  nhr_part_south 0b39a6c  sign-off, release +30.4     0        +8.2      0         0      13,526, SIGNOFF PASS
+r44  nhr_part_west  0b39a6c  sign-off, release +23.5     0        +6.5      0         0      13,554, SIGNOFF PASS
+r44  nhr_top        0b39a6c  sign-off, release +61.6     0        +4.4      0         0      171,988, SIGNOFF PASS
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================

@@ -642,6 +642,35 @@ module nhr_tb;
     join
   endtask
 
+  // The instruction returns to BYPASS in Test-Logic-Reset and, at once, on trst_n
+  // (Bremen-NHR interface specification, section 10.1). BIST_STATUS is loaded before each
+  // reset, and the next data scan must see the 1-bit bypass register. The first reset is
+  // five tck edges with tms at 1. For the second, tck stops low and trst_n is pulsed and
+  // released with tck still low; tck restarts with tms at 0, so the port leaves
+  // Test-Logic-Reset at the next rising edge with no falling edge in that state.
+  task automatic tap_instruction_reset();
+    logic [63:0] seen;
+    bit   [63:0] pattern = 64'h5A5A;
+
+    tap_scan(1, 4, 64'(IR_BIST_STATUS), seen);
+    tap_reset();
+    tap_scan(0, 16, pattern, seen);
+    tap_expect("bypass after Test-Logic-Reset", seen, 64'({pattern[14:0], 1'b0}));
+
+    tap_scan(1, 4, 64'(IR_BIST_STATUS), seen);
+    @(negedge tck);
+    tck_hold = 1;
+    tms = 0;
+    #(TCK_HALF_NS / 4);
+    trst_n = 0;
+    #(TCK_HALF_NS);
+    trst_n = 1;
+    tck_hold = 0;
+    @(posedge tck);
+    tap_scan(0, 16, pattern, seen);
+    tap_expect("bypass after trst_n with tck low", seen, 64'({pattern[14:0], 1'b0}));
+  endtask
+
   // From Run-Test/Idle to Exit1-DR, shifting value into BIST_CTRL and checking what it held
   task automatic tap_ctrl_shift(bit [7:0] value, bit [7:0] previous);
     logic [63:0] seen;
@@ -1301,6 +1330,9 @@ module nhr_tb;
         trst_n = 1;
         tap_step(0, 0, seen[0]);
         tap_check_ir_capture();
+
+        // The instruction's reset to BYPASS
+        tap_instruction_reset();
         tap_busy = 0;
       end
       for (int i = 0; tap_busy; i++)
@@ -1660,6 +1692,20 @@ module nhr_tb;
     bist_ctrl_update();
   endtask
 
+  task automatic test_instruction_reset();
+    start_core();
+    tap_busy = 1;
+    fork
+      begin
+        tap_reset();
+        tap_instruction_reset();
+        tap_busy = 0;
+      end
+      run_during_tap(ALL_PIPES);
+    join
+    traffic(32, ALL_PIPES);
+  endtask
+
   task automatic test_status_reset();
     string pattern;
     if (!$value$plusargs("sram_fault=%s", pattern)) begin
@@ -1712,6 +1758,7 @@ module nhr_tb;
       "bist_command":  test_bist_command();
       "ctrl_update":   test_ctrl_update();
       "status_reset":  test_status_reset();
+      "instruction_reset": test_instruction_reset();
       default: begin
         errors++;
         $display("unknown test %s", test_name);

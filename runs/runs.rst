@@ -107,4 +107,8 @@ r44  nhr_top        0b39a6c  sign-off, whole   +61.6     0        +4.4      0   
 r44  nhr_part_south 0b39a6c  sign-off, release +30.4     0        +8.2      0         0      13,526, SIGNOFF PASS
 r44  nhr_part_west  0b39a6c  sign-off, release +23.5     0        +6.5      0         0      13,554, SIGNOFF PASS
 r44  nhr_top        0b39a6c  sign-off, release +61.6     0        +4.4      0         0      171,988, SIGNOFF PASS
+r45  nhr_part_south cca4f37  sign-off, whole   +30.4     0        +8.2      0         0      13,526, SIGNOFF PASS
+r45  nhr_part_west  cca4f37  sign-off, whole   +23.5     0        +6.5      0         0      13,554, SIGNOFF PASS
+r45  nhr_top        cca4f37  sign-off, whole   +61.6     0        +4.4      0         0      171,988, SIGNOFF PASS
+r45  nhr_top        cca4f37  sign-off, release +61.6     0        +4.4      0         0      171,988, SIGNOFF PASS
 ==== ============== ======== ================= ========= ======== ========= ========= ====== =========================
